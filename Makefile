@@ -64,7 +64,7 @@ part-place: part-gpl
 # level, corner, source database, folder, stage name)
 define view_stage
 $(STAGE) $(BUILD)/$(1)/$(5)_$(2).hash $(4)/$(1)_$(2).lib \
-  $(BUILD)/$(1)/$(3).odb $(if $(filter final,$(3)),$(BUILD)/$(1)/final.spef) $(call shared,$(1)) $(call constraints,$(1)) flow/views.tcl -- \
+  $(BUILD)/$(1)/$(3).odb $(if $(filter final,$(3)),$(BUILD)/$(1)/final.spef) $(call shared,$(1)) $(call constraints,$(1)) flow/views.tcl flow/lib_order.py -- \
   env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CORNERS=$(2) VIEW_SOURCE=$(3) VIEW_DIR=$(4) \
   $(OPENROAD) -log $(BUILD)/$(1)/$(5)_$(2).log flow/views.tcl
 endef
@@ -230,11 +230,20 @@ own-checks:
 	scripts/own_checks.sh
 
 # every level from its sources to GDS, then the sign-off command on the
-# partition and the top and the project's own checks; all three run, and
-# the target fails if any of them does
-signoff: views
+# partition and the top, with --record, and the project's own checks. With
+# make -j 2 the partition's run starts once its own views are written, beside
+# the top's flow. Each run's log is kept, all three run, and the target fails
+# unless both logs end in SIGNOFF PASS and the own checks pass
+SIGNOFF_PART_THREADS ?= 4
+.PHONY: signoff-part signoff-top
+signoff-part: part-final part-views
+	signoff run signoff/sbp_part.toml -j $(SIGNOFF_PART_THREADS) --record 2>&1 | tee $(BUILD)/signoff_part.log || true
+signoff-top: views
+	signoff run signoff/sbp_top.toml -j $(NUM_CORES) --record 2>&1 | tee $(BUILD)/signoff_top.log || true
+signoff: signoff-part signoff-top
 	status=0; \
-	signoff run signoff/sbp_part.toml -j $(NUM_CORES) || status=1; \
-	signoff run signoff/sbp_top.toml -j $(NUM_CORES) || status=1; \
 	scripts/own_checks.sh || status=1; \
+	for level in part top; do \
+	  tail -n 1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || { echo "signoff: sbp_$$level is not SIGNOFF PASS"; status=1; }; \
+	done; \
 	exit $$status

@@ -19,6 +19,9 @@ if {$source eq "final"} {
 set corner [lindex $corners 0]
 file mkdir $views
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+# the timing groups come out in a varying order: a fixed one keeps a rebuilt
+# partition's views equal, so the top's stages that read them stay up to date
+exec python3 flow/lib_order.py $views/${level}_$corner.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
