@@ -17,7 +17,8 @@ OPENROAD := openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 # DFFHQx4 has no scan twin, and the platform resets this list, so it goes on
 # the command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+# its goals run in order, also under make -j
+ORFS := $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 rtl_files = $(shell jq -r '.files[]' $(1))
 constraints = flow/$(1).sdc flow/sbp_common.sdc /opt/signoff/sdc.tcl
