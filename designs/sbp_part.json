@@ -76,7 +76,8 @@
    "+test=backpressure +case=tests/cases/continuous +backpressure=60 +stall=32 +seed=8",
    "+test=reset_core +case=tests/cases/reset_core +seed=9",
    "+test=reset_sample +case=tests/cases/reset_sample +seed=10",
-   "+test=reset_all +case=tests/cases/reset_all +seed=11"
+   "+test=reset_all +case=tests/cases/reset_all +seed=11",
+   "+test=reload +case=tests/cases/reload +seed=12"
   ]
  },
  "spec": "doc/specification.rst",

@@ -338,6 +338,13 @@ run                 what it checks                                              
 ``reset_all``       all five resets together at 6,200 ps, at eight offsets of   DR-5
                     ``smp0_clk`` in ACQUIRE, and in IDLE and READOUT, some
                     inside a packet, then a frame
+``reload``          a core reset in IDLE at a marker of chain 0, whose word is
+                    discarded and not counted as a drop. Then one burst a
+                    chain and a STOP, so that the first burst of the next
+                    frame falls in the other burst context than after a
+                    reset. In that frame, after a CLEAR, the first burst of
+                    chain 0 is dropped once its beam 0 has loaded, and the
+                    burst that drops it must load again.
 ==================  ==========================================================  ==========
 
 The plusargs of the runs, in this order, are:
@@ -355,6 +362,7 @@ The plusargs of the runs, in this order, are:
   +test=reset_core +case=tests/cases/reset_core +seed=9
   +test=reset_sample +case=tests/cases/reset_sample +seed=10
   +test=reset_all +case=tests/cases/reset_all +seed=11
+  +test=reload +case=tests/cases/reload +seed=12
 
 The power of the top is taken from the ``workload`` run, the only run whose
 name contains that word.
@@ -409,34 +417,35 @@ slow samples   941 ps        2,000 ps      a reader that often finds the FIFO em
 Results
 -------
 
-The eleven runs were made through the sign-off bench check on the RTL with
-one Doppler lane and its assertions enabled. All passed, in 8.3 s of
-simulation together.
+The twelve runs were made through the sign-off bench check of ``sbp_part``
+on the RTL with one Doppler lane and its assertions enabled. All passed, in
+10.6 s of simulation together.
 
 ==================  =======  =======  ===========  =========
 run                 reports  beats    core cycles  wall time
 ==================  =======  =======  ===========  =========
-``workload``        1        4,097    22,226       0.38 s
-``window_edges``    2        8,194    44,675       0.77 s
-``window_lanes``    4        16,388   87,011       1.48 s
-``full_scale``      2        8,194    43,442       0.71 s
-``commands``        2        8,194    43,863       0.73 s
-``quiet_chain``     1        4,097    29,490       0.51 s
-``continuous``      2        8,194    50,534       0.86 s
-``backpressure``    2        8,194    71,304       1.19 s
-``reset_core``      1        4,597    36,020       0.62 s
-``reset_sample``    1        4,097    41,922       0.42 s
-``reset_all``       1        4,397    37,178       0.66 s
+``workload``        1        4,097    22,227       0.44 s
+``window_edges``    2        8,194    44,676       0.92 s
+``window_lanes``    4        16,388   87,012       1.75 s
+``full_scale``      2        8,194    43,443       0.87 s
+``commands``        2        8,194    43,865       0.88 s
+``quiet_chain``     1        4,097    29,491       0.60 s
+``continuous``      2        8,194    50,535       1.08 s
+``backpressure``    2        8,194    67,660       1.36 s
+``reset_core``      1        4,597    36,022       0.73 s
+``reset_sample``    1        4,097    41,923       0.70 s
+``reset_all``       1        4,397    37,180       0.81 s
+``reload``          1        4,097    22,829       0.50 s
 ==================  =======  =======  ===========  =========
 
-The ``workload`` run gives ``frame_cycles`` 16,435 with one lane, against
+The ``workload`` run gives ``frame_cycles`` 16,436 with one lane, against
 the specification's 16,640 cycles x lanes.
 
 ``scripts/sim_four_state.sh`` passes on the ``workload`` case in 13 s, with
 the same cycle count and no unknown control output after the reset, and on
-the ``reset_sample`` case. On a scratch copy of the RTL in which the
-command decoder's count of words to examine again has no reset, it fails
-with ``cmd_ready`` unknown at every checked edge.
+the ``reset_sample`` and ``reload`` cases. On a scratch copy of the RTL in
+which the command decoder's count of words to examine again has no reset,
+it fails with ``cmd_ready`` unknown at every checked edge.
 
 ``scripts/unit_benches.sh`` passes, with 15 runs of the seven benches in
 55 s.
@@ -472,6 +481,38 @@ stuck at 1 and ``interrupt`` stuck at 0 in
 at 1 in ``youngest_busy`` (seed 2)
 ==========================================  ==============================================  ================
 
+The sign-off of ``sbp_part`` draws its own mutants, inside ``u_part0`` of
+the same testbench. Its default draw left 29 of 30 and 18 of 20 before the
+``reload`` run, and leaves 29 of 30 and 20 of 20 with it. The survivor in
+all modules is listed under Misses. These two are now caught:
+
+==========================================  ==============================================  ================
+survivor                                    why no run caught it                            caught by
+==========================================  ==============================================  ================
+``u_fifo.u_core_reset_smp``, first stage    it lets the word of the first ``smp_clk`` edge  ``reload``
+stuck at 1                                  after a core reset into the FIFO. The one core
+                                            reset at a marker of chain 0, in
+                                            ``reset_core``, was followed by two more
+                                            before the next header, which cleared the
+                                            drop that the marker adds
+``u_window``: ``at_last[0]`` inverted in    it clears the load mark at the first group      ``reload``
+``fire_last``                               that context 0 writes. Only a marker that
+                                            drops a loading burst reads the mark while
+                                            that burst loads, and no such marker came
+                                            while context 0 of chain 0 held the loading
+                                            burst
+==========================================  ==============================================  ================
+
+In the sign-off run of ``sbp_part`` (``--only bench,mutants``) both fail
+the first header and the first data beat of the ``reload`` report::
+
+  BENCH FAIL 5828764 phase 2: beat 0 (report beat 0): got 0000100000002f1d5 expected 0000100000001f0d5
+  BENCH FAIL 5880519 phase 2: beat 1 (report beat 1): got 000070012000c0009 expected 000120017001b0038
+
+The first is a DROPS field of 2 against 1. A scratch copy of the RTL with
+the same two changes, in all four partitions, fails the ``reload`` run in
+the same way for seeds 1 to 8, and the unchanged RTL passes them.
+
 Misses
 ------
 
@@ -493,6 +534,44 @@ Each of the three fails the FIFO unit bench (deep overflow, the
 ``reset_abort`` count, and the pointers held at zero in reset), as seen on
 a scratch copy of ``sbp_smp_fifo`` with the same change. The unit benches
 do not count in the sign-off's mutants check.
+
+The default draw of the ``sbp_part`` sign-off leaves one survivor, the
+reset value of bit 4 of ``u_fifo.u_rd_sync.sync_stage`` set to 1 (the
+sign-off names it ``sync_stage[0]``). Bit 4 is the low bit of the second
+stage, which drives bit 0 of ``rd_gray_smp``, and only the full flag reads
+it. The synchronizer and the write pointer are cleared by the same
+``wr_clear_n`` at the same edge, so in the first ``smp_clk`` cycle after
+the write side leaves reset the write pointer is zero and the full flag
+compares it with 4'b1101 instead of 4'b1100. Both differ from zero, so the
+flag is low either way. From the next edge on, the second stage holds what
+the first stage held, which is zero in both designs. The argument needs
+neither the reset length nor the clock rates, so the mutant changes no
+output of ``sbp_part`` or ``sbp_top`` under any inputs. The sign-off's own
+proof does not decide it, so it stays a survivor. The FIFO unit bench fails
+on it, because it wants the synchronizer at zero in reset.
+
+``scripts/rd_sync_equiv.sh`` proves it with Yosys. It flattens
+``sbp_smp_fifo`` as written and a scratch copy in which ``u_rd_sync`` takes
+another reset value, models the asynchronous resets with ``async2sync``,
+and cuts the read pointer ``rd_gray`` to a free input, so that the write
+side is proved on ``smp_clk`` alone and for any read pointer. ``equiv_make``
+matches every signal by name except the changed register and its output,
+and ``equiv_simple`` and ``equiv_induct`` must prove every matched signal,
+among them ``full``, ``wr_gray`` and ``entry``. The proof is inductive: two
+copies that start alike and have agreed on every matched signal at the last
+five edges agree at the next one. The core side reads only ``wr_gray`` and ``entry`` of the write side, so its
+outputs agree whatever the core clock does. By default the script proves
+the value 8'h10 of this mutant and 8'h01, the same bit of the first stage,
+which is the other reading of the sign-off's name. Both pass in 17 s::
+
+  pass  reset value 8'h10: Of those cells 802 are proven and 0 are unproven.
+  pass  reset value 8'h01: Of those cells 802 are proven and 0 are unproven.
+
+With 8'hC0 the full flag is set in the first cycle after the reset, so a
+word is lost and the next one carries the abort bit, and the script fails::
+
+  FAIL  reset value 8'hc0: Of those cells 801 are proven and 1 are unproven.
+        Unproven $equiv $auto$equiv_make.cc:295:find_same_wires$865: \full_gold \full_gate
 
 Own sign-off scripts
 --------------------

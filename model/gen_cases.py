@@ -442,6 +442,28 @@ def case_reset_all(generator):
     return phases
 
 
+def case_reload(generator):
+    offset = 20
+    scenes = [scene(generator, offset) for _ in range(model.CHAINS)]
+
+    # core reset in IDLE on a marker of chain 0, which the sample side must discard
+    trigger = 100
+    phases = [frame_phase(generator, [[trigger]] + [[]] * 3, scenes, 2.5, words=trigger + 200,
+                          reset_mask=CORE_RESET, trigger=(0, trigger), offset_ps=RANDOM_OFFSET)]
+
+    # one burst a chain before the STOP, so that every first burst of the next frame takes the other context
+    commands = model.write_packet(model.RANGE_OFFSET, offset) + model.start_packet()
+    phases.append(frame_phase(generator, [[model.EVENT_GUARD]] * 4, scenes, 2.5, commands))
+
+    # the first burst of chain 0 is dropped after its beam 0 has loaded, so the burst that drops it loads again
+    first = model.EVENT_GUARD
+    chain0 = [first] + schedule(16, first + 100)
+    commands = model.stop_packet() + model.clear_packet() + model.start_packet()
+    phases.append(frame_phase(generator, [chain0] + [schedule(16)] * 3, scenes, 2.5, commands, FULL_REPORT, 200,
+                              first_index=1))
+    return phases
+
+
 CASE_BUILDERS = {
     "workload": (case_workload, 11,
                  "One burst loads the backgrounds and STOP ends that frame, then one frame with a marker every "
@@ -481,6 +503,10 @@ CASE_BUILDERS = {
     "reset_all": (case_reset_all, 20,
                   "All five resets together at the minimum length, at eight offsets of smp0_clk in ACQUIRE, "
                   "and in IDLE and READOUT, some inside a packet, then a frame."),
+    "reload": (case_reload, 21,
+               "A core reset in IDLE at a marker of chain 0, then one burst a chain and a STOP, so that the "
+               "next frame starts in the other burst context, then a frame after a CLEAR whose first burst on "
+               "chain 0 is dropped once its beam 0 has loaded, so that the burst that drops it loads again."),
 }
 
 

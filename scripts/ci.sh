@@ -28,6 +28,9 @@ step cases python3 model/gen_cases.py --check
 step units scripts/unit_benches.sh
 step four_state scripts/sim_four_state.sh
 
+# the FIFO read-pointer synchronizer's reset value changes no output
+step rd_sync_equiv scripts/rd_sync_equiv.sh
+
 # testbench on the RTL, with coverage (from RTL freeze on) and mutants
 step bench signoff run signoff/sbp_top.toml --only lock,design,bench,coverage,mutants -j 8
 step part_coverage signoff run signoff/sbp_part.toml --only coverage -j 8 --out build/signoff/ci_part_coverage
