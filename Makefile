@@ -125,12 +125,17 @@ check-floorplan: $(foreach level,$(CHECK_LEVELS),$(call check_stage,$(level)))
 # the flow's share of CI
 ci: part-gpl check-floorplan early
 
-# pictures of the placed levels
+# pictures of both levels, the placement coloured by unit and the routed
+# layout from the final GDS
+route_image = klayout -zz -r flow/route_image.py -rd lyp=$(platform)/KLayout/asap7.lyp -rd lefs='$(cell_lefs)'
 .PHONY: images
-images: part-place top-place
-	env IMAGE_DB=$(PART)/6_place.odb IMAGE_PNG=$(BUILD)/sbp_part_place.png $(OPENROAD) flow/layout_image.tcl
-	env IMAGE_DB=$(TOP)/6_place.odb IMAGE_PNG=$(BUILD)/sbp_top_place.png IMAGE_LEFS=$(PART)/sbp_part.lef \
-	  $(OPENROAD) flow/layout_image.tcl
+images: part-place top-place part-final top-final
+	env IMAGE_DB=$(PART)/6_place.odb IMAGE_CELLS=$(PART)/6_place_cells.txt $(OPENROAD) flow/place_image.tcl
+	klayout -zz -r flow/place_image.py -rd cells=$(PART)/6_place_cells.txt -rd descend= -rd image=$(BUILD)/sbp_part_place.png
+	env IMAGE_DB=$(TOP)/6_place.odb IMAGE_CELLS=$(TOP)/6_place_cells.txt $(OPENROAD) flow/place_image.tcl
+	klayout -zz -r flow/place_image.py -rd cells=$(TOP)/6_place_cells.txt -rd descend=u_spine -rd image=$(BUILD)/sbp_top_place.png
+	$(route_image) -rd gds=$(PART)/final.gds -rd partitions= -rd image=$(BUILD)/sbp_part_route.png
+	$(route_image) -rd gds=$(TOP)/final.gds -rd partitions=$(PART)/final.gds -rd image=$(BUILD)/sbp_top_route.png
 
 # memory timing views
 # each memory's clock pin is clocked ahead of the flip-flops by the insertion
