@@ -100,7 +100,7 @@ top-gpl: top-scan
 	$(call openroad_stage,sbp_top,5_gpl,5_gpl.odb,$(TOP)/4_scan.odb $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) flow/scan_stitch.tcl flow/checks.tcl,flow/global_place.tcl)
 
 top-place: top-gpl
-	$(call openroad_stage,sbp_top,6_place,6_place.odb,$(TOP)/5_gpl.odb $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) flow/checks.tcl,flow/detail_place.tcl)
+	$(call openroad_stage,sbp_top,6_place,6_place.odb,$(TOP)/5_gpl.odb $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) flow/checks.tcl flow/detail_place.tcl,flow/sbp_top/place.tcl)
 
 # checks
 # early sign-off of the partition on its placed database and of the top on

@@ -185,7 +185,7 @@ item                       value               derivation
 =========================  ==================  ================================================
 die                        341.28 x 285.12 um  2 x 155.52 + 24.192 + 2 x 3.024 by 33 x 8.64
 spine strip                24.192 um           x from 158.544 to 182.736
-edge gap, west and east    3.024 um            port buffers of the sample interfaces
+edge gap, west and east    3.024 um            one row of sample port buffers, halo 1 um
 edge gap, south            8.664 um            under the 10 um channel limit
 gap, north and south rows  8.616 um            under the 10 um channel limit
 edge gap, north            8.64 um             under the 10 um channel limit
@@ -202,7 +202,16 @@ instance        orient  lower left (um)
 
 The top routes on M2 to M7, and the partitions block M1 to M6 under their
 outlines. The sample ports of partition N lie on its outer die edge beside
-it (west for 0 and 2, east for 1 and 3), on M4. ``core_clk`` and
+it (west for 0 and 2, east for 1 and 3), on M4, each on the track of the
+partition pin that it feeds. The partitions keep a halo of 2 um to the
+north and south and of 1 um to the west and east, which leaves the edge
+channels a row segment 1.48 um long between the core edge and the halo.
+Placement buffers every port, and the top's placement stage then moves the
+buffer of each sample port into the channel row at its port, next to the
+row's end cap, fixed and kept from repair. Port, buffer and partition pin
+thus share one straight M4 track, and no wire runs along the channel. A
+row holds up to four such buffers, and the 0.192 um pin pitch puts at most
+two in one row. ``core_clk`` and
 ``core_rst_n`` lie on the south edge within the spine strip, and the
 command, report and scan ports on the north edge within 48 um of the centre,
 on M5.
@@ -210,23 +219,102 @@ on M5.
 Power grid
 ----------
 
-=========  =========  =========  ========  ===============================================
-level      layer      width      pitch     use
-=========  =========  =========  ========  ===============================================
-both       M1, M2     0.018 um   0.54 um   rails on the rows
-both       M5         0.12 um    5.4 um    straps
-both       M6         0.288 um   5.4 um    straps and the partition's supply pins
-partition  M5         0.12 um    2.7 um    over each memory, to its M4 supply bars
-top        M7         0.544 um   4.352 um  straps across the partitions' M6 pins
-top        M8, M9     1.6 um     5.12 um   over the whole die, bump connection
-=========  =========  =========  ========  ===============================================
+=========  =========  =========  =========  ==========================================
+level      layer      width      pitch      use
+=========  =========  =========  =========  ==========================================
+both       M1, M2     0.018 um   0.54 um    rails on the rows
+both       M5         0.12 um    5.4 um     straps
+both       M6         0.288 um   5.4 um     straps and the partition's supply pins
+partition  M5         0.12 um    2.7 um     over each memory, to its M4 supply bars
+top        M7         0.544 um   4.352 um   over the spine and the channels
+top        M7         0.544 um   1.632 um   over each partition, to its M6 pins
+top        M8, M9     2.0 um     6.0 um     over the whole die, bump connection
+=========  =========  =========  =========  ==========================================
 
-Pitches are for one net. The M8 and M9 straps of each net cover 31% of its
-pitch, above the 30% that their resistance needs. V6 arrays are given a cut
-pitch of 0.34 x 0.08 um and V8 arrays 0.114 um, because pdngen's default
-arrays break the cut spacing rules. The top feeds each net at bump points
-50 um apart on M9. The IR limit of 3% is shared as 2% for the top and 1% for
-the partition.
+Pitches are for one net. V6 arrays are given a cut pitch of 0.34 x 0.08 um
+and V8 arrays 0.114 um, because pdngen's default arrays break the cut
+spacing rules. The IR limit of 3% is shared as 2% for the top and 1% for
+the partition, and the top's grid aims at 1.7% so that later ECOs keep it.
+
+Bumps
+~~~~~
+
+The die is fed from a bump array over its whole area. Each rail has bumps
+40 um apart in both axes, and the VSS array is offset from the VDD array by
+half a pitch in both axes, so that the two interleave on a 20 um lattice
+centred on the die (63 VDD and 56 VSS bumps). Each bump is taken as a round
+pad of 20 um on M9. These are requirements on the package: a pitch of
+40 um or more on each rail and a pad of at most 20 um, with the nearest
+bump of the other rail 28.3 um away. ``flow/power_sources.tcl`` writes the
+bumps as the sign-off's feed points, 2 um apart along every M9 strap of the
+rail that crosses the pad.
+
+Derivation
+~~~~~~~~~~
+
+The sign-off takes the workload's power at SS, 389.2 mW at 0.63 V, of which
+the four partitions draw 95.2 mW each (151 mA a rail over 20,155 um2,
+7.5 uA/um2) and the spine 8.6 mW. The drop is set by the partitions.
+
+======================================  ==============  ==============
+item                                    before          now
+======================================  ==============  ==============
+bump pitch, each rail                   50 um           40 um
+pad                                     10 um, square   20 um, round
+VDD and VSS bumps                       42 and 30       63 and 56
+current a bump over a partition         18.9 mA         12.1 mA
+M8, M9 width and spacing                1.6, 0.96 um    2.0, 1.0 um
+M8, M9 sheet resistance of one net      1.28 ohm/sq     1.20 ohm/sq
+M7 over a partition, pitch              4.352 um        1.632 um
+M7 sheet resistance of one net          3.21 ohm/sq     1.20 ohm/sq
+======================================  ==============  ==============
+
+The sheet resistance of one net is the layer's 0.401 ohm/sq times its pitch
+over its width. M8 and M9 take the widest straps (2 um) at the spacing that
+the rules ask of long wires (1 um), which is 33% of each layer a net. The
+spreading from a bump into a sheet Rs that it feeds over a round cell of
+radius R (half the pitch times 1.13) from a pad of radius a, with current I
+drawn evenly over the cell, drops (I Rs / 2 pi) (R2 ln(R / a) - (R2 - a2) / 2)
+/ (R2 - a2) to the cell's edge. That is 5.0 mV for the old bumps and 1.2 mV
+for the new ones, the smaller part of the drop, as the split below shows.
+
+The drop was split on the top of run 19 with ``scripts/ir_split.tcl``, a
+diagnostic that solves one rail with the sign-off's layer resistances,
+power and feed points and with the resistance of chosen layers taken down
+to a thousandth. Its baseline equals the sign-off's figure (18.59 mV VDD,
+21.08 mV VSS). The worst drop, in mV:
+
+==========================================  ============  ============  ============  ============
+path taken out                              run 19 VDD    run 19 VSS    grid now VDD  grid now VSS
+==========================================  ============  ============  ============  ============
+none                                        18.6          21.1          8.7           8.8
+bumps (every M9 strap fed every 5 um)       9.6           12.0          6.6           5.2
+M8 and M9                                   9.2           11.6          6.1           4.9
+V7 and V8                                   16.4          18.4          7.6           7.1
+M7 and V6                                   4.9           13.0          1.8           1.4
+M6 (the partition's supply pins)            2.5           2.9           0.5           0.5
+==========================================  ============  ============  ============  ============
+
+The paths overlap, so the drops do not add. The spreading from the bumps
+into M8 and M9 is about half of the run 19 figure, not most of it. The rest
+lies on the way into the partitions: the analysis draws each partition's
+current from its abstract's M6 pins, and that current runs along each
+0.288 um pin (1.32 ohm/um) to the middle of the strap, where the current
+map of run 19 shows the largest M6 currents (4.2 mA). With M6 taken out the
+drop falls to 2.5 mV. The top reaches those pins only from M7, so the M7
+straps over the partitions, 4.352 um apart, and their V6 cuts set how far
+the current runs along M6. VSS was worse than VDD because its array had 30
+bumps against 42, so 40% more current a bump, and worst at ``u_part0``
+because its bumps stood 19 to 31 um off the middle of that partition, where
+a VDD column stood 6 um off it; VDD was worst at ``u_part3``, where its
+nearest column stood 15 um off.
+
+The grid now feeds the M6 pins from M7 straps 1.632 um apart over each
+partition, which leaves the spine's M7 at 4.352 um for signal routing (the
+top routed 1,302 um of M7 in run 19). With the new bumps and M8 and M9, the
+trial on the floorplan, partitions only, gave 8.7 mV (1.39%) on VDD and
+8.8 mV (1.40%) on VSS, against 12.4 mV and 14.3 mV with the new bumps on
+the old grid. The sign-off figures of the routed top are in the README.
 
 Clock trees
 -----------

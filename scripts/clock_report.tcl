@@ -73,8 +73,23 @@ set status [catch {
     regexp {^(u_part[0-3])/} $name -> group
     lappend arrivals($clock,$group) $arrival
     lappend arrivals($clock,all) $arrival
+    if {$clock eq "core_clk"} {
+      if {![info exists earliest_sink] || $arrival < [lindex $earliest_sink 0]} {
+        set earliest_sink [list $arrival $name]
+      }
+      if {![info exists latest_sink] || $arrival > [lindex $latest_sink 0]} {
+        set latest_sink [list $arrival $name]
+      }
+    }
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne "" && (![info exists worst_slew] || $slew > [lindex $worst_slew 0])} {
+      set worst_slew [list $slew $name]
+    }
   }
   close $table
+  puts [format "clock %s core_clk earliest sink %.1f ps %s" $corner {*}$earliest_sink]
+  puts [format "clock %s core_clk latest sink %.1f ps %s" $corner {*}$latest_sink]
+  puts [format "clock %s worst clock-pin slew %.1f ps %s (the sign-off judges slew at TT)" $corner {*}$worst_slew]
 
   # figures
   # skew is judged across the whole core domain, and on the sample trees

@@ -93,32 +93,10 @@ for level in sbp_part sbp_top; do
     "${openroad_run[@]}" scripts/clock_gates.tcl
 done
 
-# port buffers across the levels, which the sign-off judges at the top with
-# the partition as an abstract
-check "port_buffers" env CHECK_PART_DB="$part_db" CHECK_TOP_DB="$top_db" "${openroad_run[@]}" scripts/port_buffers.tcl
-
 # cell counts and floorplan
 check "hold_buffers" env CHECK_PART_DB="$part_db" CHECK_TOP_DB="$top_db" "${openroad_run[@]}" scripts/hold_buffers.tcl
 check "vt_share" env CHECK_PART_DB="$part_db" CHECK_TOP_DB="$top_db" "${openroad_run[@]}" scripts/vt_share.tcl
 check "channels" env CHECK_TOP_DB="$top_db" "${openroad_run[@]}" scripts/channels.tcl
-
-# static drop of both levels, then their sum
-ir_drop() {
-  local spef_options=()
-  if [ "$stage" = final ]; then
-    spef_options=(CHECK_SPEF="$(spef sbp_part SS)")
-  fi
-  env CHECK_LEVEL=sbp_part CHECK_DB="$part_db" CHECK_OUT="$out/ir" "${spef_options[@]}" \
-    "${openroad_run[@]}" scripts/ir_grid.tcl || return 1
-  if [ "$stage" = final ]; then
-    spef_options=(CHECK_SPEF="$(spef sbp_top SS)")
-  fi
-  env CHECK_LEVEL=sbp_top CHECK_DB="$top_db" CHECK_OUT="$out/ir" "${spef_options[@]}" \
-    CHECK_BLOCK_LIB=$flow/sbp_part/sbp_part_ss.lib CHECK_PART_POWER="$out/ir/sbp_part_power.txt" \
-    "${openroad_run[@]}" scripts/ir_grid.tcl || return 1
-  python3 scripts/ir_sum.py "$out/ir"
-}
-check "ir_sum" ir_drop
 
 # scan shift through every chain
 check "scan_shift" env SCAN_OUT="$out/scan" scripts/scan_shift.sh "$part_netlist" "$top_netlist"

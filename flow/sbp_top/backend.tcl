@@ -8,8 +8,11 @@ set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_cluster_size 30
 set cts_cluster_diameter 60
 set gate_reach 10.0
-# ports within this many um of the west or east die edge
-set edge_reach 5.0
+# a clock leaf is split where its sinks span more than this many um
+set leaf_span 50.0
+# a leaf whose first register is this many ps ahead of the spine's mean at
+# SS is delayed
+set leaf_early 12.0
 
 # partition trunk
 set trunk_step 45.0

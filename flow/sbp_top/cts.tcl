@@ -8,68 +8,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
-# ports at the west and east edges that meet only a partition's pin
-# placement buffered every port, but a sample port at the die's west or east
-# edge feeds a partition pin 3 um away, behind which the partition has its
-# own buffer, and the edge channel has no row: the buffers were legalized up
-# to 60 um away and their wires overflowed the channel at global routing.
-# Their buffers are taken out and the nets kept from repair. The scan ports
-# at the north edge keep theirs, since the top pads their hold
-proc is_block_pin {iterm} {
-  return [[[$iterm getInst] getMaster] isBlock]
-}
-proc buffer_between {net side} {
-  # the one buffer on a port's net, and the net on its far side
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 1} {
-    return {}
-  }
-  set inst [[lindex $iterms 0] getInst]
-  if {![[$inst getMaster] isBlock] && [string match BUF* [[$inst getMaster] getName]]} {
-    set far [[$inst findITerm [expr {$side eq "input" ? "Y" : "A"}]] getNet]
-    if {$far ne "NULL"} {
-      return [list $inst $far]
-    }
-  }
-  return {}
-}
-set port_buffers {}
-set direct_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getSigType] eq "POWER" || [$net getSigType] eq "GROUND"} {
-    continue
-  }
-  set box [$bterm getBBox]
-  set pin_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-  if {$pin_x > $edge_reach && $pin_x < $die_width - $edge_reach} {
-    continue
-  }
-  set found [buffer_between $net [expr {[$bterm getIoType] eq "INPUT" ? "input" : "output"}]]
-  if {$found eq ""} {
-    continue
-  }
-  lassign $found inst far
-  set others 0
-  foreach iterm [$far getITerms] {
-    if {[$iterm getInst] ne $inst && ![is_block_pin $iterm]} {
-      incr others
-    }
-  }
-  if {$others == 0} {
-    lappend port_buffers [$inst getName]
-    lappend direct_nets [$bterm getName]
-  }
-}
-if {[llength $port_buffers]} {
-  remove_buffers {*}$port_buffers
-}
-foreach name $direct_nets {
-  [[$block findBTerm $name] getNet] setDoNotTouch 1
-}
-puts "cts: [llength $port_buffers] port buffers before partition pins taken out"
-detailed_placement {*}$placement_options
-
 # partition clock pins
 # the partitions are fed by their own trunk, so their pins are taken off
 # before the spine's tree is built
@@ -136,6 +74,125 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $moved_gates clock gates moved beside their subtree's root"
+detailed_placement {*}$placement_options
+
+# wide leaves
+# sink clustering left leaves that reach 90 to 190 um, and the 30 registers
+# of one of them, half by the command ports and half 50 um away, saw 67 ps
+# of clock slew at TT against 60 (run 19). A leaf whose sinks span more than
+# leaf_span um is cut in two along its longer side, and the half further
+# from its buffer gets a copy of that buffer at its centre, on the same
+# parent net
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+proc is_tree_buffer {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+proc leaf_nets {} {
+  global block
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![is_tree_buffer $inst]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks 1
+    foreach iterm [clock_loads $net] {
+      if {[is_tree_buffer [$iterm getInst]]} {
+        set sinks 0
+      }
+    }
+    if {$sinks} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+proc span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] valid x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+proc split_leaf {net} {
+  global block db dbu leaf_span
+  set loads [clock_loads $net]
+  lassign [span $loads] dx dy
+  if {[llength $loads] < 2 || $dx + $dy <= $leaf_span * $dbu} {
+    return 0
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set ranked {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] valid x y
+    lappend ranked [list [expr {$axis == 1 ? $x : $y}] $x $y $iterm]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set half [expr {[llength $ranked] / 2}]
+  set driver [driver_of $net]
+  set buffer [$driver getInst]
+  lassign [$driver getAvgXY] valid driver_x driver_y
+  set parts {}
+  foreach part [list [lrange $ranked 0 [expr {$half - 1}]] [lrange $ranked $half end]] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $part {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set x [expr {$sum_x / [llength $part]}]
+    set y [expr {$sum_y / [llength $part]}]
+    lappend parts [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $part]
+  }
+  lassign [lindex [lsort -real -index 0 $parts] end] distance x y part
+  set name [$buffer getName]_split
+  set index 0
+  while {[$block findInst ${name}_$index] ne "NULL"} {
+    incr index
+  }
+  set copy [odb::dbInst_create $block [$buffer getMaster] ${name}_$index]
+  $copy setLocation [expr {int($x)}] [expr {int($y)}]
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block net_${name}_$index]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach entry $part {
+    set iterm [lindex $entry 3]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  return [expr {1 + [split_leaf $net] + [split_leaf $copy_net]}]
+}
+set split_leaves 0
+foreach net [leaf_nets] {
+  incr split_leaves [split_leaf $net]
+}
+puts "cts: $split_leaves leaf buffers added where a leaf spanned over $leaf_span um"
+global_connect
 detailed_placement {*}$placement_options
 
 # root buffer at the pin
@@ -309,6 +366,39 @@ set added [llength $stages]
 if {abs($error) > $spine_tolerance} {
   error [format "spine registers miss the partitions' mean by %.1f ps" $error]
 }
+
+# early leaves
+# the lane's gated tree put three leaves of 30 registers 25 ps ahead of the
+# spine's mean (run 19), and the earliest of them set the flat skew against
+# the partition's latest register. A leaf whose first register comes more
+# than leaf_early ps ahead of the spine's mean at SS gets a delay buffer
+# ahead of its own
+set lifted 0
+set spine_mean [lindex [spine_error ss] 1]
+foreach net [leaf_nets] {
+  set earliest {}
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set arrival [pin_clock_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] core_clk ss]
+    if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+      set earliest $arrival
+    }
+  }
+  if {$earliest eq "" || $earliest > $spine_mean - $leaf_early} {
+    continue
+  }
+  set buffer [[driver_of $net] getInst]
+  lassign [$buffer getLocation] x y
+  insert_buffer -buffer_cell $delay_buffer -net [[[$buffer findITerm A] getNet] getName] \
+    -load_pins [get_pins [$buffer getName]/A] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_leaf_delay_$lifted
+  incr lifted
+}
+set error [measure]
+puts [format "cts: %d early leaves delayed, spine mean %.1f ps before, error now %.1f ps" $lifted $spine_mean $error]
 
 source flow/scan_order.tcl
 estimate_parasitics -placement

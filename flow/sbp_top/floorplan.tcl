@@ -26,12 +26,23 @@ proc port_names {patterns} {
   }
   return $names
 }
+# each sample port sits on the M4 track of its partition pin, so that its
+# buffer in the edge channel has a straight wire on both sides
 foreach {name x y orientation} $partitions {
   set index [string index $name end]
-  set edge [expr {$index % 2 ? "right" : "left"}]
-  set pins [port_names [list smp${index}_clk smp${index}_rst_n smp${index}_trn smp${index}_data[*]]]
-  set_io_pin_constraint -region $edge:[expr {$y + 10}]-[expr {$y + $partition_height - 10}] -pin_names $pins
-  set_io_pin_constraint -group -order -pin_names $pins
+  set inst [$block findInst $name]
+  set edge_x [expr {$index % 2 ? $die_width : 0.0}]
+  foreach port [get_ports [list smp${index}_clk smp${index}_rst_n smp${index}_trn smp${index}_data[*]]] {
+    set port_name [get_full_name $port]
+    set pin_name [string map [list smp${index}_ smp_] $port_name]
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      error "partition $name has no pin $pin_name"
+    }
+    set box [$iterm getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    place_pin -pin_name $port_name -layer $pin_layer -location [list $edge_x $pin_y] -force_to_die_boundary
+  }
 }
 set spine_west [expr {[lindex $partitions 1] + $partition_width}]
 set spine_east [lindex $partitions 5]
@@ -44,6 +55,6 @@ place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_i
 # taps
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo
 
 write_db $build/2_floorplan.odb

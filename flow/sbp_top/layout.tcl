@@ -13,6 +13,9 @@ set partitions {
   u_part3 182.736 8.664  R180
 }
 set macro_halo 2.0
+# the west and east channels take one row of sample port buffers beside
+# each partition, so the halo there is 1 um
+set macro_halo_x 1.0
 set macro_orientations {R0 MY MX R180}
 
 # partition views, from the partition's build folder beside this one
