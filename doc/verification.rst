@@ -595,15 +595,10 @@ script                          target                                          
 ``vt_share.tcl``                SLVT cells over all standard cells, per level and  28%
                                 for the assembly
 ``channels.tcl``                gaps between partitions and to the die edge        10 um
-``ir_grid.tcl``, ``ir_sum.py``  static drop of each rail, top and partition        3% of 0.63 V (18.9 mV)
-                                summed
 ``scan_shift.sh``               a pattern through each of the 24 chains of the     every bit
                                 final netlists
 ``clock_gates.tcl``             each clock gate of a level's final database, with  a gate that clocks nothing
                                 the registers behind it, through the tree          fails
-``port_buffers.tcl``            a buffer behind every switching top port, at the   every port
-                                top or, for a port wired to a partition pin,
-                                alone behind that pin inside the partition
 ==============================  =================================================  ===============================
 
 The clock gate report is a listing rather than a limit: one line a gate with
@@ -615,14 +610,15 @@ which the output of ``u_cir/u_clock_gate.u_icg`` was disconnected::
   14 clock gates, 5569 registers behind them (/tmp/cg/broken.txt)
   FAIL clock_gates: 1 clock gates clock nothing: u_cir/u_clock_gate.u_icg
 
-The port buffer check stands in for the sign-off's port buffer item at the
-top, which sees the partition as an abstract and so reads every port wired
-to a partition pin as unbuffered. It follows such a port into the partition's
-final database and wants a buffer as the only cell on the partition's net
-at that pin. On the partition's database before its port buffers it failed::
-
-  ports: 415 switching, 121 buffered at the top, 0 buffered inside the partition behind its pin
-  FAIL port_buffers: 294 ports without a buffer on either level: {scan_in[0]} {scan_in[1]} ...
+The static drop of each rail is judged by the sign-off alone, at each
+level within its share (1% in the partition, 2% at the top), and the
+README gives the sum of the two sign-off figures for each rail. An own
+summed estimate was dropped, because its M8 and M9 resistances and its
+power were lower than the sign-off's, so it read a lower drop. Where the
+top's drop occurs is shown by ``scripts/ir_split.tcl``, a diagnostic that
+is no check (its use is given in the physical design manual, Power grid).
+Every port has its buffer at its own level, so the sign-off's port buffer
+item judges the top as it stands.
 
 The clock report was found to count each memory's clock pins twice, once as
 a register pin without the 80 ps inside the memory, which read 142.7 ps of
@@ -650,8 +646,7 @@ and the slack is taken with ideal clocks. Every output goes under
 
 Limits can be tightened for a test by environment variables:
 ``CHECK_SLACK_PS``, ``CHECK_INSERTION_PS``, ``CHECK_SKEW_PS``,
-``CHECK_HOLD_PCT``, ``CHECK_SLVT_PCT`` and ``CHECK_CHANNEL_UM``, and
-``ir_sum.py --limit-pct``.
+``CHECK_HOLD_PCT``, ``CHECK_SLVT_PCT`` and ``CHECK_CHANNEL_UM``.
 
 Flat timing
 ^^^^^^^^^^^
@@ -690,7 +685,10 @@ minus the earliest insertion.
 The figures are given for ``core_clk`` in each partition instance, in the
 rest of the top (``u_spine``) and across the whole core domain, where the
 skew limit applies, and for each ``smpN_clk`` tree, where only the insertion
-limit applies. A sink reached by no clock or by two fails the report.
+limit applies. The report also names the earliest and the latest
+``core_clk`` sink and the clock pin with the worst slew at SS, as figures
+without a limit, since the sign-off judges clock-pin slew at TT. A sink
+reached by no clock or by two fails the report.
 ``clock/clock_arrivals.tsv`` lists every sink with its clock and insertion.
 
 Cell counts
@@ -715,27 +713,6 @@ between them is a channel. The two gaps in which two inner edges face each
 other (the partition's east edge, west in the ``MY`` and ``R180`` copies)
 bound the spine strip, which holds the spine logic and is reported without
 a limit. Any other count of such gaps fails the check.
-
-IR drop
-^^^^^^^
-
-``ir_grid.tcl`` runs ``analyze_power_grid`` on each level for VDD and VSS
-at SS. Cell power comes from OpenSTA at its default activity, because the
-workload's activity is not available outside the sign-off run, so the drop
-is an estimate. Each ``fakeram_256x64`` takes 3.0 mW and each
-``fakeregfile_64x64`` 2.5 mW. At the top each partition instance takes the
-total of the partition's own analysis. The partition is fed at its M6
-supply pins. The top is fed at points 10 um wide, 50 um apart for each net
-on M9, with VSS half a pitch off VDD in both axes. M8 and M9 take
-8.4 and 8.9 mohm/um from the extraction rules, because the platform gives
-them no resistance.
-
-``ir_sum.py`` adds, for each rail and each partition instance, the top's
-drop at that instance (from the top's voltage file) to the worst drop
-inside the partition (from the partition's), which assumes that the worst
-of the partition meets the worst of its supply pins. The shares of 2% for
-the top and 1% for the partition are printed beside the sum, and are judged
-by the sign-off of each level.
 
 Scan shift
 ^^^^^^^^^^
@@ -845,8 +822,6 @@ clock report       the placed databases, which have no tree                     
 hold buffers       a scratch copy of ``sbp_part`` repaired for hold at a 100 ps margin  18,280 buffers, 23.45%, FAIL
 SLVT share         ``CHECK_SLVT_PCT=20``                                                top and assembly FAIL
 channels           a scratch top with ``u_part2`` and ``u_part3`` 4 um further south    two channels of 12.616 um, FAIL
-IR drop            ``ir_sum.py --limit-pct 2``                                          all eight sums FAIL
-IR drop            a folder without voltage files                                       FAIL on the missing file
 scan shift         a scratch partition netlist with the SI pin of                       trace stops after 217 flops, chains 2, 7,
                    ``u_corr.u_stage6/out_a[68]$_DFF_P_`` tied to 0                      12 and 17 wrong in all 64 bits, FAIL
 =================  ===================================================================  ==========================================
