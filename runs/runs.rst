@@ -7,10 +7,14 @@ Before the clock tree the clocks are ideal, so hold figures there are before
 any hold repair and only show what the repair will face. Memory timing rests
 on the kit's typical-only views with a 10% derate, so every timing figure
 here is an estimate. Overflow is the placer's routability estimate until
-global routing has run. The pictures ``sbp_part_place.png`` and
-``sbp_top_place.png`` are written by ``make images`` from the placed
-databases, and ``sbp_part_route.png`` by ``flow/layout_image.tcl`` from the
-partition's final database of run 14. From run 9 on, WNS and hold WNS are
+global routing has run. The pictures in this folder are written by
+``make images`` from the databases and GDS of run 20: the placement of each
+level coloured by unit (``sbp_part_place.png``, ``sbp_top_place.png``,
+by ``flow/place_image.tcl`` and ``flow/place_image.py``) and the routed
+layout of each level from its final GDS, with the partition's layout merged
+into the top and the fill and the supply layers above M7 hidden
+(``sbp_part_route.png``, ``sbp_top_route.png``, by ``flow/route_image.py``).
+From run 9 on, WNS and hold WNS are
 the flow's on extracted wires after routing, or the sign-off's where the
 stage is a sign-off run; sign-off runs are listed in ``signoff.csv`` with
 their figures.

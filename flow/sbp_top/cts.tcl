@@ -192,6 +192,53 @@ foreach net [leaf_nets] {
   incr split_leaves [split_leaf $net]
 }
 puts "cts: $split_leaves leaf buffers added where a leaf spanned over $leaf_span um"
+
+# sinks on inner nets
+# the tree builder can hang a register on a net that feeds 16 leaf buffers,
+# where it shares that net's slow edge (117 ps at TT against 60, run 20).
+# Such a register moves to the nearest leaf buffer on the same net; clock
+# gates and memories stay
+set leaves [leaf_nets]
+set moved_sinks 0
+foreach inst [$block getInsts] {
+  if {![is_tree_buffer $inst]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || $net in $leaves} {
+    continue
+  }
+  set leaf_buffers {}
+  set sinks {}
+  foreach iterm [clock_loads $net] {
+    set load [$iterm getInst]
+    if {![is_tree_buffer $load]} {
+      if {![[$load getMaster] isBlock] && ![string match ICG* [[$load getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    } elseif {[[$load findITerm Y] getNet] in $leaves} {
+      lappend leaf_buffers $load
+    }
+  }
+  if {![llength $leaf_buffers]} {
+    continue
+  }
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] valid x y
+    set nearest {}
+    foreach buffer $leaf_buffers {
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $buffer]
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[[lindex $nearest 1] findITerm Y] getNet]
+    incr moved_sinks
+  }
+}
+puts "cts: $moved_sinks sinks moved from inner clock nets onto a leaf"
 global_connect
 detailed_placement {*}$placement_options
 
