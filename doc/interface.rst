@@ -355,3 +355,32 @@ A history read while the partition writes its history gives undefined data,
 so the spine reads only in READOUT, when no partition acquires.
 ``cfg_offset`` and ``cfg_clutter_k`` must be steady while ``cfg_acquire`` is
 high.
+
+Integration
+-----------
+
+The die is 341.28 x 285.12 um and is fed from a bump array over its whole
+area, which places these requirements on the package:
+
+=====================================  ==========================================
+item                                   requirement
+=====================================  ==========================================
+bump pitch, each rail                  40 um or more in both axes
+bump pad                               round, at most 20 um across, on M9
+VSS array                              offset from VDD by half a pitch in both
+                                       axes, so the nearest bump of the other
+                                       rail is 28.3 um away
+lattice                                20 um, centred on the die, first column
+                                       at x = 10.64 um and first row at
+                                       y = 12.56 um (VDD)
+bumps                                  63 VDD, 56 VSS
+=====================================  ==========================================
+
+The static drop of the top (1.38% VDD, 1.39% VSS, run 21) and the
+partition's (0.96% VDD, 0.95% VSS, run 21) rest on these bumps. A sparser
+array or smaller pads call for a new analysis, as the physical design
+manual (Power grid) derives.
+
+Every switching port of ``sbp_top`` has a buffer of its own at the top. The
+sample ports of partition N lie on its outer edge, each on the M4 track of
+the partition pin that its buffer drives.

@@ -40,8 +40,9 @@ target                 database              work
 ``top-pdn``            ``3_pdn.odb``         power grid
 ``top-scan``           ``4_scan.odb``        scan flop swap in the spine
 ``top-gpl``            ``5_gpl.odb``         global placement, chain stitching, stage checks
-``top-place``          ``6_place.odb``       repair and legal placement
-``top-cts``            ``7_cts.odb``         trunk, spine tree, timing repair
+``top-place``          ``6_place.odb``       repair, legal placement, sample port buffers
+                                             fixed in the edge channels
+``top-cts``            ``7_cts.odb``         trunk, spine tree, leaf repair, timing repair
 ``top-route``          ``8_route.odb``,      as for the partition
                        ``final.odb``
 ``top-final``          ``final.gds``         layout stream with the partition's layout
@@ -53,7 +54,10 @@ target                 database              work
 ``early``                                    early sign-off of both levels' constraints
 ``check-floorplan``                          floorplan and scan check
 ``ci``                                       ``part-gpl``, ``check-floorplan``, ``early``
-``images``                                   pictures of both placed levels
+``signoff``                                  every level, then the sign-off of both
+                                             (``--record``) and the own checks
+``images``                                   placement by unit and routed layout of both
+                                             levels
 =====================  ====================  ==============================================
 
 The RTL file list of each level is read from its design file
@@ -314,7 +318,9 @@ partition, which leaves the spine's M7 at 4.352 um for signal routing (the
 top routed 1,302 um of M7 in run 19). With the new bumps and M8 and M9, the
 trial on the floorplan, partitions only, gave 8.7 mV (1.39%) on VDD and
 8.8 mV (1.40%) on VSS, against 12.4 mV and 14.3 mV with the new bumps on
-the old grid. The sign-off figures of the routed top are in the README.
+the old grid. The sign-off read 8.70 mV (1.38%) on VDD and 8.78 mV (1.39%)
+on VSS on the routed top of run 21, with the spine's cells, which leaves
+0.6 points of the top's share for later changes.
 
 Clock trees
 -----------
@@ -371,17 +377,29 @@ of the pin's net is delayed: first a BUFx16f, which drives the wire to its
 tree's root, then BUFx4 delay stages ahead of it, counted from the measured
 delay of one stage. The stage fails if the error exceeds 15 ps at SS.
 
-Two steps come before the spine's tree. Placement buffers every port, but
-a sample or scan port at the die's edge feeds a partition pin 3 um away,
-behind which the partition has its own buffer, and the edge channel has no
-row: 294 such buffers had been legalized up to 60 um from their pins, and
-their wires overflowed the edge channels at global routing (9,105 overflows,
-mostly on M3, run 15). The stage takes those buffers out and keeps the
-nets from repair. After the tree is built, each clock gate whose output
-runs to one tree buffer more than 10 um away is moved beside it, since an
-x1 gate driving that wire took 69 ps against 35 ps and its registers came
-last; the enable, a data path, takes the wire instead. That took the
-spine's own spread from 102 ps to 83 ps on the placement of run 15, in a trial of the stage.
+After the tree is built, each clock gate whose output runs to one tree
+buffer more than 10 um away is moved beside it, since an x1 gate driving
+that wire took 69 ps against 35 ps and its registers came last; the enable,
+a data path, takes the wire instead. That took the spine's own spread from
+102 ps to 83 ps on the placement of run 15, in a trial of the stage.
+
+Sink clustering still left leaves whose registers lay 90 to 190 um apart,
+and a leaf of 30 registers, half of them by the command ports and half
+50 um away, saw 66.8 ps of clock slew at TT against the limit of 60 ps
+(run 19). Every leaf whose sinks span more than 50 um is therefore cut in
+two along its longer side, and the half further from its buffer gets a
+copy of that buffer at its centre, on the same parent net. The tree builder
+can also hang a register directly on an inner net that feeds leaf buffers,
+where it shares that net's slow edge (117 ps at TT on a net of 16 BUFx16f
+inputs, run 20), so such a register moves to the nearest leaf buffer on
+the same net. Clock gates and memories stay where the tree put them.
+
+Once the spine's delay stages are set, every leaf whose first register
+comes more than 12 ps ahead of the spine's mean at SS gets a BUFx4 delay
+buffer ahead of its own. In run 19 three leaves of the lane's gated tree
+came 25 ps ahead of that mean, and their first register set the flat skew
+against the latest partition register, behind the clock gate of 2,032
+registers in ``u_corr.u_stage7``.
 
 Routing and fill
 ----------------

@@ -247,3 +247,25 @@ test, named in its commit message, and CI runs coverage.
      - 0 router violations; none judged
      - 3,330, utilization 87.1%
      - `top back end <records/06_top_backend.rst>`_
+   * - 20
+     - 82d5c81
+     - both
+     - clean checkout, make -j 2 signoff: partition SIGNOFF PASS (28); top SIGNOFF FAIL on clocks only (one register on an inner clock net, 117.5 ps at TT)
+     - +6.8
+     - 0
+     - +8.6
+     - 0
+     - 0 router violations; DRC 0 on 203 of 1,015 windows
+     - 3,350; IR 1.38% VDD, 1.39% VSS; flat skew 76.0 ps
+     - `top closure <records/07_top_closure.rst>`_
+   * - 21
+     - 6849188
+     - both
+     - clean checkout, empty build folder, make -j 2 signoff: SIGNOFF PASS sbp_part (28 checks), SIGNOFF PASS sbp_top (29 checks), own checks 11 of 11
+     - +9.0
+     - 0
+     - +8.2
+     - 0
+     - 0 router violations; DRC 0 on 203 of 1,015 windows
+     - 3,345; IR 1.38% VDD, 1.39% VSS; clock-pin slew 34.0 ps at TT; flat skew 84.3 ps
+     - `top closure <records/07_top_closure.rst>`_

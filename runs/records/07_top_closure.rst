@@ -99,3 +99,60 @@ channel has a row segment of 1.48 um. The floorplan puts each sample port
 on the M4 track of its partition pin (268 ports, none off track), and the
 placement stage moves each of the 264 buffers into the channel row at its
 port, fixed and kept from repair. The tree stage no longer takes them out.
+
+Run 20: the first closing run
+-----------------------------
+
+``make -j 2 signoff`` on a clean checkout in an empty build folder. The
+partition's stages were built by ``make -j 2 signoff-part`` at e9cb2cf and
+found up to date at 82d5c81, whose partition inputs are the same, and the
+top was built from its synthesis at 82d5c81. ``SIGNOFF PASS sbp_part``
+(28 checks). The top passed every check but one::
+
+  FAIL  clocks       8 of 10 items passed, 186 s
+  slew/func/TT: 117.48 ps (at most 60), u_spine/g_lane[0].u_lane/u_stage2/delay_im[1][0]$_DFF_P_/CLK; 1 of 3791 pins over
+
+The tree builder had hung that register on
+``clknet_2_0__leaf_u_spine/g_lane[0].u_lane/gclk``, an inner net of the
+lane's gated tree that feeds 16 BUFx16f leaf buffers over 76 um (21.3 fF of
+wire, 52 to 62 fF in all), whose edge reached the leaf buffers' inputs at
+73 to 140 ps at TT. Every other register clock pin was at 34 ps or less.
+The static drop was 1.38% VDD at ``u_part0`` and 1.39% VSS at ``u_part3``,
+the port buffer item passed, and the flat skew was 76.0 ps. The tree stage
+now moves any register on an inner clock net to the nearest leaf buffer on
+that net (one register).
+
+Run 21: the closing run
+-----------------------
+
+``make -j 2 signoff`` on a clean checkout of 6849188 in an empty build
+folder: every stage of both levels from the RTL, the sign-off of each level
+with ``--record`` and the own checks on the same layouts.
+
+==============================  ================  ================  ================
+figure                          run 19            run 20            run 21
+==============================  ================  ================  ================
+verdict, top                    OPEN, 26 pass     FAIL on clocks    PASS, 29 checks
+setup at SS, top                +11.2 ps          +6.8 ps           +9.0 ps
+hold at FF, top                 +8.0 ps           +8.6 ps           +8.2 ps
+static drop VDD, VSS            2.95%, 3.35%      1.38%, 1.39%      1.38%, 1.39%
+clock-pin slew at TT, top       66.8 ps           117.5 ps          34.0 ps
+port buffer item                open (tool row)   pass              pass
+flat skew at SS (own)           95.4 ps           76.0 ps           84.3 ps
+spine spread at SS (own)        85.1 ps           54.8 ps           63.4 ps
+top cell area                   3,330 um2         3,350 um2         3,345 um2
+==============================  ================  ================  ================
+
+The earliest sink of run 21 is a spine register of the lane
+(``u_stage4/delay_im[0][19]``, 381.3 ps) and the latest a partition register
+(``u_part2/u_clutter/read_taps_q[89]``, 465.6 ps). The partition spreads
+73.8 ps by itself. The worst clock pin at SS is a memory clock pin of the
+partition (62.3 ps at ``u_part0/u_clutter/u_background_high/u_mem/rclk``),
+where the sign-off judges the partition at TT (56.6 ps). The sample inputs
+with their port buffers in the path: flat setup at SS +25.3 ps or more into
+the FIFO's sample registers, hold at FF +59.5 ps at the partitions' sample
+pins (``smp2_data[58]``), from the top's timing with the partition's FF
+view.
+
+Not checked: the sign-off's DRC ran its deck on 203 of the top's 1,015
+windows, its default draw, and on 42 of the partition's 208.

@@ -12,85 +12,95 @@ range-Doppler magnitudes on the report stream. It is built in ASAP7 for a
 each, around a spine of 20,000 cells with one Doppler lane, 117,752 cells
 and 48 memories in all.
 
-![routed partition](runs/sbp_part_route.png)
+![routed top](runs/sbp_top_route.png)
 
-The picture is the routed and filled partition of run 14, the layout that
-passed its sign-off. The routed top of run 17 is `runs/sbp_top_route.png`
-(the four partition abstracts around the spine strip).
+The picture is the routed top of run 21 from its final GDS, with the
+partition's layout merged into each of the four copies and the fill and the
+supply layers above M7 hidden. `runs/sbp_part_route.png` is the partition
+alone, and `runs/sbp_top_place.png` and `runs/sbp_part_place.png` show the
+placement of each level coloured by unit.
 
-**The design is not signed off.** The partition passes every check of the
-sign-off command (`SIGNOFF PASS sbp_part`, run 14). The top's last whole run
-(run 19) passes 26 checks and leaves three open: its static IR drop share,
-its clock-pin slew at TT, and a port buffer item that the command cannot
-judge across the levels; see the targets below and `signoff/pending`.
+**The design is signed off.** One `make -j 2 signoff` on a clean checkout
+of commit 6849188 in an empty build folder (run 21) gave `SIGNOFF PASS
+sbp_part` (28 checks) and `SIGNOFF PASS sbp_top` (29 checks), and every own
+check passed (11 of 11). Memory timing and power rest on the kit's
+typical-only memory views and abstracts, so those figures are estimates.
 
 ## Targets
 
-Figures are from the runs in `runs/runs.rst`: the partition on commit
-65e9c09 (runs 12 to 14), the top of run 19 on the flow of commit a460559 and
-the RTL of the freeze (97bd219), the own checks on those two layouts with
-the sign-off's netlists and parasitics. Timing is at SS with 5% OCV and
-30 ps setup uncertainty, hold at FF.
+Figures are from run 21 in `runs/runs.rst`: one `make -j 2 signoff` on a
+clean checkout of commit 6849188 in an empty build folder, which built both
+levels from their RTL (frozen at 97bd219), ran the sign-off of each level
+with `--record` and the own checks on the same layouts, with the
+sign-off's netlists and parasitics. Timing is at SS with 5% OCV and 30 ps
+setup uncertainty, hold at FF.
 
-| target | limit | measured | run | state |
-|---|---|---|---|---|
-| core clock, setup at SS | 941 ps | partition +6.2 ps (sign-off); top +11.2 ps (sign-off, partition as its Liberty view); flat +11.2 ps (own) | 14, 19 | met |
-| hold at FF | 10 ps uncertainty | partition +6.5 ps (sign-off); flat +8.0 ps in func and +9.4 ps in shift (own) | 14, 19 | met |
-| sample clocks, asynchronous | 1,136 ps | partition and top pass in every mode | 14, 19 | met |
-| sample input delay | 620 ps | inside the port budgets of the sign-off's timing | 14, 19 | met |
-| command in / ready out | 380 / 420 ps | inside the port budgets; the reset gate of `cmd_ready` +208 ps (run 17) | 17, 19 | met |
-| report out / ready in | 470 / 420 ps | report outputs +233 ps or more at SS (run 17) | 17, 19 | met |
-| partition utilization | 56% | 55.6% placed, 57.7% routed with hold buffers and tree | 4, 14 | met at the floorplan |
-| top channels | at most 10 um | 8.664 um largest (own) | 19 | met |
-| insertion delay | at most 600 ps | 469 ps at the latest flop, flat, with 80 ps inside each memory (own) | 19 | met |
-| skew across the core domain | at most 100 ps | 95.4 ps flat (own) | 19 | met |
-| hold buffers | under 10% of cell area | partition 5.99%, top 1.74% (own count) | 14, 19 | met |
-| SLVT share | at most 28% of cells | partition 17.6%, top 24.7%, assembly 18.6% (own) | 19 | met |
-| static IR drop | at most 3% per rail: top 2%, partition 1% | partition 0.96% (sign-off); top VDD 2.95%, VSS 3.35% (sign-off) | 14, 19 | **missed** at the top |
-| clock-pin slew | 60 ps at TT (sign-off) | 66.8 ps on 12 spine pins | 19 | **missed** |
-| signal slew | Liberty's 320 ps | none over (six nets were over in run 17) | 19 | met |
-| history read | at most 6 cycles | 6 cycles, assertion held in every bench run, RTL and gate level | bench | met |
-| frame cycles x lanes | at most 16,640 | 16,436 x 1 | bench | met |
-| coverage | 90% of lines and branches | top 99.5% / 98.5%, partition 99.2% / 98.9% | 14, 19 | met |
+| target | limit | measured | state |
+|---|---|---|---|
+| core clock, setup at SS | 941 ps | partition +6.2 ps, top +9.0 ps (sign-off, the partition as its Liberty view); flat +9.0 ps (own) | met |
+| hold at FF | 10 ps uncertainty | partition +6.5 ps, top +8.2 ps (sign-off); flat +8.0 ps in func and +9.4 ps in shift (own) | met |
+| sample clocks, asynchronous | 1,136 ps | both levels pass in every mode (sign-off) | met |
+| sample input delay | 620 ps | inside the port budgets with each port's buffer in the path; flat setup into the sample registers +25.3 ps or more at SS, hold at the partitions' sample pins +59.5 ps at FF | met |
+| command in / ready out | 380 / 420 ps | inside the port budgets of the sign-off's timing | met |
+| report out / ready in | 470 / 420 ps | inside the port budgets of the sign-off's timing | met |
+| die area | partition 20,156 um2, top 98,000 um2 | 20,155 um2 and 97,306 um2 (sign-off goals) | met |
+| partition utilization | 56% | 55.6% placed | met at the floorplan |
+| top channels | at most 10 um | 8.664 um largest (own) | met |
+| insertion delay | at most 600 ps | 465.6 ps at the latest flop, flat, with 80 ps inside each memory (own) | met |
+| skew across the core domain | at most 100 ps | 84.3 ps flat, 381.3 ps (spine) to 465.6 ps (partition) (own) | met |
+| clock-pin slew | 60 ps at TT | top 34.0 ps, partition 56.6 ps (sign-off); worst at SS 62.3 ps at a partition memory's clock pin (own report) | met |
+| static IR drop | 3% per rail, top 2%, partition 1% | partition VDD 0.96%, VSS 0.95%; top VDD 1.38%, VSS 1.39% (sign-off); sums VDD 2.34%, VSS 2.34% | met |
+| signal slew | Liberty's 320 ps | worst 266 ps at SS at either level (sign-off) | met |
+| port buffers | every switching port | none missing at either level (sign-off) | met |
+| hold buffers | under 10% of cell area | partition 5.99%, top 1.22% (own) | met |
+| SLVT share | at most 28% of cells | partition 17.6%, top 24.7%, assembly 18.6% (own) | met |
+| history read | at most 6 cycles | 6 cycles, assertion held in every bench run, RTL and gate level | met |
+| frame cycles x lanes | at most 16,640 | 16,436 x 1 | met |
+| coverage | 90% of lines and branches | top 99.5% / 98.5%, partition 99.2% / 98.9% | met |
+| mutants | 85% of all, 70% of control | top 100% / 100%, partition 96.7% / 100% | met |
+
+Power on the sign-off's workload at SS is 389.3 mW, 95.2 mW in each
+partition (81.3 mW of it in the memories, by their Liberty figures).
 
 ## What is closed and what is open
 
 Closed: the specification, interface, physical design, verification and
 design review manuals (`doc/`); the reference model and its generated cases;
 the full RTL of both levels, frozen at 97bd219 (see below); the testbench of
-eleven runs with its mutants (top 100%, partition 96.7% killed); constraints
-of both levels in both modes; both levels from synthesis to GDS with scan
-chains, clock trees, hold repair, routing, fill and an ECO stage; the
-partition's whole sign-off run (`SIGNOFF PASS sbp_part`, 27 checks, run 14);
-at the top (run 19) lock, size, structure, design, equivalence, RTL,
-parasitics, placement, slack, corners, grid, constraints, exceptions, sdc,
-crossings, bench, macros, coverage, power, LVS, routing, gate-level
-simulation, mutants, DRC, levels and goals; flat timing of the assembly in
-both modes at SS and FF; the own clock report, hold buffer, SLVT, channel,
-port buffer, clock gate and scan shift checks on the routed levels.
+twelve runs with its mutants; constraints of both levels in both modes; both
+levels from synthesis to GDS with scan chains, clock trees, hold repair,
+routing, fill and an ECO stage; the whole sign-off of both levels from one
+`make -j 2 signoff` (run 21, `SIGNOFF PASS` at both levels); flat timing of
+the assembly in both modes at SS and FF; the own clock report, clock gate,
+hold buffer, SLVT, channel and scan shift checks on the routed levels; the
+bump array that the package must provide (interface manual, Integration).
 
-Open, each with its figure in `signoff/pending`:
+Open: nothing of the sign-off or of the own checks; `signoff/pending` is
+empty.
 
-- the top's static IR drop (VDD 2.95%, VSS 3.35% against its 2% share; with
-  the partition's 0.96% the sums are 3.9% and 4.3% against 3%), which calls
-  for wider M8 and M9 straps or larger bumps and a new top from its power
-  grid;
-- the top's clock-pin slew at TT, 66.8 ps on 12 pins of one register leaf
-  against 60 ps; smaller clock clusters (run 18) made it 108 ps and took the
-  flat skew over 100 ps;
-- the top's port buffer item, which the sign-off cannot judge with the
-  partition as an abstract (a row whose reason starts with 'tool:');
-  `scripts/port_buffers.tcl` stands in and passes;
-- the own summed IR check passes at 2.93%, but it reads lower than the
-  sign-off (its M8 and M9 resistances are the extraction rules' and its
-  power comes from a default activity), so its pass does not stand.
+Known weaknesses:
 
-Known weaknesses: one mutant of the partition's draw survives (the reset
-value of one read-pointer synchronizer bit in the sample FIFO,
-`rtl/sbp_sync2.sv`); three mutants of the `--seed 2` draw in the sample FIFO
-are caught only by its unit bench; the partition's timing views come out
-with their timing groups in a varying order, so rewriting them restarts
-every top stage.
+- one mutant of the partition's draw survives (the reset value of one
+  read-pointer synchronizer bit in the sample FIFO, `rtl/sbp_sync2.sv`); it
+  changes no output, which `scripts/rd_sync_equiv.sh` proves in CI, and it
+  stays in the draw (29 of 30);
+- three mutants of the `--seed 2` draw in the sample FIFO were caught only
+  by its unit bench, and that draw has not been run again since the
+  `reload` run was added;
+- the memories have no layout in the kit, so DRC takes them as their LEF
+  pins, and their timing and power rest on typical-only views; the
+  sign-off's DRC ran its deck on 203 of the top's 1,015 windows and 42 of the
+  partition's 208, its default draw;
+- the top's drop is set mostly by the way the analysis reaches a partition
+  through the M6 pins of its abstract (physical design manual, Power
+  grid), so a change of the partition's supply pins calls for the top's
+  analysis again;
+- the top's tree delays 85 leaves by a BUFx4 each to bring the spine's
+  earliest registers up to the partitions' (run 21), which costs clock power.
+
+Each rebuilt partition writes its timing views with their groups in a fixed
+order, so the top's stages stay up to date when the partition's layout does
+not change.
 
 ## RTL freeze
 
@@ -124,19 +134,23 @@ Verilator, Icarus Verilog, KLayout, jq and the ASAP7 platform.
     make part-final part-views    # partition to GDS and its timing views
     make top-final top-views      # top to GDS with the partition merged
     make views                    # every hand-off view of both levels under build/handoff
-    make signoff                  # all of the above, then signoff on both levels and the own checks
+    make -j 2 signoff             # all of the above, then signoff --record on both levels and the own checks
     make own-checks               # the project's own checks on the final layouts
 
 `make handoff-gds`, `handoff-lef`, `handoff-lib`, `handoff-netlist`,
-`handoff-spef` and `handoff-sdc` write one kind of view each. Stages are
-redone when the content of their inputs changes.
+`handoff-spef` and `handoff-sdc` write one kind of view each, and `make
+images` the pictures in `runs/`. Stages are redone when the content of their
+inputs changes. `make signoff` fails unless both sign-off logs end in
+`SIGNOFF PASS` and the own checks pass; under `-j 2` the partition's
+sign-off runs beside the top's flow.
 
 ## Test command
 
     scripts/ci.sh
 
 It runs the model's self-test and the case check, every unit bench, the
-four-state run of the top bench under Icarus, the testbench with coverage
+four-state run of the top bench under Icarus, the proof that the FIFO's
+read-pointer synchronizer reset value changes no output, the testbench with coverage
 and mutants under `signoff`, the partition's coverage, the partition through
 global placement, the floorplan and scan check, and the early sign-off of
 both levels. It ends with a line `ci: N passed, N failed`.
