@@ -206,7 +206,7 @@ top-views: top-route
 # hand-off views of both levels, a target for each kind
 HANDOFF ?= build/handoff
 levels := sbp_part sbp_top
-.PHONY: views handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc signoff-flow signoff own-checks
+.PHONY: views handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-odb signoff-flow signoff own-checks
 # arguments: file names, with LEVEL for the level's name
 define handoff_copy
 	$(foreach level,$(levels),mkdir -p $(HANDOFF)/$(level) && \
@@ -225,7 +225,13 @@ handoff-spef: part-route top-route
 handoff-sdc: part-route top-route
 	$(call handoff_copy,final.sdc)
 	$(foreach level,$(levels),cp flow/$(level).sdc $(HANDOFF)/$(level)/ && ) cp flow/sbp_common.sdc $(HANDOFF)/
-views: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc
+	$(foreach level,$(levels),$(foreach mode,func shift,\
+	  env LEVEL=$(level) BUILD_DIR=$(BUILD)/$(level) CORNERS=ss SIGNOFF_MODE=$(mode) \
+	    HANDOFF_SDC=$(abspath $(HANDOFF))/$(level)/$(level)_$(mode).sdc \
+	    $(OPENROAD) -log $(HANDOFF)/$(level)/$(level)_$(mode)_sdc.log flow/handoff_sdc.tcl && )) true
+handoff-odb: part-route top-route
+	$(call handoff_copy,final.odb)
+views: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-odb
 
 # both levels to their final layout
 signoff-flow: part-final top-final
