@@ -113,7 +113,7 @@ in its commit message, and CI runs coverage.
 
 | folder | content |
 |---|---|
-| `doc/` | specification, interface, physical design, verification and design review |
+| `doc/` | specification, interface, integration notes, physical design, verification and design review |
 | `rtl/` | SystemVerilog of both levels, one module a file |
 | `tb/` | top-level testbench, memory models, unit benches |
 | `model/` | bit-accurate reference model and the case generator |
