@@ -241,6 +241,26 @@ signoff-flow: part-final top-final
 own-checks:
 	scripts/own_checks.sh
 
+# clock figures of each instance of the final layouts, for each mode and
+# corner, from the same netlists and parasitics as the own checks
+CLOCK_REPORTS ?= build/checks/final/clock_instances
+.PHONY: clock-reports
+clock-reports:
+	mkdir -p $(CLOCK_REPORTS)
+	status=0; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    log=$(CLOCK_REPORTS)/$${mode}_$$corner.log; \
+	    env SIGNOFF_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORTS=$(CLOCK_REPORTS) CHECK_MEMORY_VIEWS=$(BUILD)/views \
+	      CHECK_PART_NETLIST=build/signoff/sbp_part/layout/final.v CHECK_TOP_NETLIST=build/signoff/sbp_top/layout/final.v \
+	      CHECK_PART_SPEF=build/signoff/sbp_part/parasitics/$$corner.spef \
+	      CHECK_TOP_SPEF=build/signoff/sbp_top/parasitics/$$corner.spef \
+	      sta -threads $(NUM_CORES) -no_init -no_splash -exit scripts/clock_instances.tcl >$$log 2>&1 || status=1; \
+	    echo "$$mode $$corner: $$(tail -n 1 $$log) ($$log)"; \
+	  done; \
+	done; \
+	exit $$status
+
 # every level from its sources to GDS, then the sign-off command on the
 # partition and the top, with --record, and the project's own checks. With
 # make -j 2 the partition's run starts once its own views are written, beside

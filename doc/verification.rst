@@ -590,6 +590,10 @@ script                          target                                          
                                 ``shift``, flat with both levels' parasitics
 ``clock_report.tcl``            ``core_clk`` insertion to every flop and memory    600 ps, skew 100 ps
                                 clock pin, and skew across the core domain
+``clock_instances.tcl``         each clock per instance in ``func`` and ``shift``  600 ps, skew 100 ps
+                                at SS, TT and FF: arrival at the partition's
+                                clock pin, insertion to flops and to memory
+                                clock pins, skew and worst clock-pin slew
 ``hold_buffers.tcl``            hold buffer area over standard-cell area, per      under 10%
                                 level
 ``vt_share.tcl``                SLVT cells over all standard cells, per level and  28%
@@ -690,6 +694,16 @@ limit applies. The report also names the earliest and the latest
 without a limit, since the sign-off judges clock-pin slew at TT. A sink
 reached by no clock or by two fails the report.
 ``clock/clock_arrivals.tsv`` lists every sink with its clock and insertion.
+
+``make clock-reports`` runs ``scripts/clock_instances.tcl`` on the final
+layouts in both modes at SS, TT and FF, with the same sinks and limits, and
+writes a table for each to ``build/checks/final/clock_instances``. For each
+clock in each partition instance and in ``u_spine`` it gives the arrival at
+the partition's clock pin (read at the port buffer behind it, since a
+hierarchical pin has no timing node), the minimum, mean and maximum insertion
+to flops and to memory clock pins, the skew and the worst clock-pin slew of
+either edge. With the skew limit set to 50 ps (``CHECK_SKEW_PS=50``) it fails
+on the 84.3 ps across the core domain at SS.
 
 Cell counts
 ^^^^^^^^^^^

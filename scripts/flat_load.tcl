@@ -7,8 +7,8 @@ set reports $::env(CHECK_REPORTS)
 set partitions {u_part0 u_part1 u_part2 u_part3}
 file mkdir $reports
 
-if {$corner ni {SS FF}} {
-  error "corner $corner is neither SS nor FF"
+if {$corner ni {SS TT FF}} {
+  error "corner $corner is none of SS, TT and FF"
 }
 foreach name {CHECK_PART_NETLIST CHECK_TOP_NETLIST CHECK_PART_SPEF CHECK_TOP_SPEF CHECK_MEMORY_VIEWS} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
