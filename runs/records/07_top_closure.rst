@@ -156,3 +156,9 @@ view.
 
 Not checked: the sign-off's DRC ran its deck on 203 of the top's 1,015
 windows, its default draw, and on 42 of the partition's 208.
+
+After the run, the sign-off was run again with ``--release`` on run 21's
+layouts, in the same build folder with its output elsewhere: ``SIGNOFF PASS
+sbp_part`` (29 checks, the record check among them) and ``SIGNOFF PASS
+sbp_top`` (30 checks). That is no release run, which builds from a fresh
+clone.

@@ -80,8 +80,9 @@ empty. Of the hand-off, the per-instance clock reports (`make
 clock-reports`, `scripts/clock_instances.tcl`) pass in `func` at SS, TT and
 FF on run 21's layouts, but in `shift` the script stops at the first sink,
 a flop clock pin that has a falling arrival and no rising one there, so the
-target fails; the cause is not found. The release run with `--release` at
-both levels has not been run.
+target fails; the cause is not found. The release run (a fresh clone, with
+`--release` at both levels) has not been run; `--release` on run 21's own
+layouts passes at both levels (`runs/reports/release_check_run21.txt`).
 
 Known weaknesses:
 
