@@ -313,7 +313,7 @@ Open items
 Nothing of the sign-off is open. One ``make -j 2 signoff`` on a clean
 checkout of commit 6849188 (run 21) ended in ``SIGNOFF PASS`` for
 ``sbp_part`` (28 checks) and ``sbp_top`` (29 checks), every own check
-passed (11 of 11), and the list of pending items is empty. These weaknesses
+passed (11 of 11), and no item of the sign-off is pending. These weaknesses
 are known:
 
 - One mutant of the partition's draw survives. It changes the reset value

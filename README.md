@@ -75,12 +75,13 @@ the assembly in both modes at SS and FF; the own clock report, clock gate,
 hold buffer, SLVT, channel and scan shift checks on the routed levels; the
 bump array that the package must provide (interface manual, Integration).
 
-Open: nothing of the sign-off or of the own checks; `signoff/pending` is
-empty. Of the hand-off, the per-instance clock reports (`make
+Open: nothing of the sign-off or of the own checks of `make signoff`. Of
+the hand-off, the per-instance clock reports (`make
 clock-reports`, `scripts/clock_instances.tcl`) pass in `func` at SS, TT and
 FF on run 21's layouts, but in `shift` the script stops at the first sink,
 a flop clock pin that has a falling arrival and no rising one there, so the
-target fails; the cause is not found. The release run (a fresh clone, with
+target fails; the cause is not found (row `clock_instances` in
+`signoff/pending`). The release run (a fresh clone, with
 `--release` at both levels) has not been run; `--release` on run 21's own
 layouts passes at both levels (`runs/reports/release_check_run21.txt`).
 
