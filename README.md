@@ -102,6 +102,9 @@ Known weaknesses:
   through the M6 pins of its abstract (physical design manual, Power
   grid), so a change of the partition's supply pins calls for the top's
   analysis again;
+- `scripts/clock_instances.tcl` repeats the sink collection and the flat
+  figures of `scripts/clock_report.tcl` (their SS `func` figures agree on
+  run 21); the own clock report should become one mode and corner of it;
 - the top's tree delays 85 leaves by a BUFx4 each to bring the spine's
   earliest registers up to the partitions' (run 21), which costs clock power.
 
