@@ -220,8 +220,15 @@ handoff-lib: part-views top-views
 	$(call handoff_copy,LEVEL_ss.lib LEVEL_tt.lib LEVEL_ff.lib)
 handoff-netlist: part-route top-route
 	$(call handoff_copy,final.v)
+# the kit has one set of RC rules, so one extraction of the final database
+# serves every corner; it is written under each corner's name, one file a
+# corner for a timer's setup
 handoff-spef: part-route top-route
-	$(call handoff_copy,final.spef)
+	$(foreach level,$(levels),mkdir -p $(HANDOFF)/$(level) && \
+	  env LEVEL=$(level) BUILD_DIR=$(BUILD)/$(level) CORNERS=ss HANDOFF_SPEF=$(abspath $(HANDOFF))/$(level)/$(level)_ss.spef \
+	    $(OPENROAD) -log $(HANDOFF)/$(level)/$(level)_spef.log flow/handoff_spef.tcl && \
+	  cp $(HANDOFF)/$(level)/$(level)_ss.spef $(HANDOFF)/$(level)/$(level)_tt.spef && \
+	  cp $(HANDOFF)/$(level)/$(level)_ss.spef $(HANDOFF)/$(level)/$(level)_ff.spef && ) true
 handoff-sdc: part-route top-route
 	$(call handoff_copy,final.sdc)
 	$(foreach level,$(levels),cp flow/$(level).sdc $(HANDOFF)/$(level)/ && ) cp flow/sbp_common.sdc $(HANDOFF)/
@@ -277,5 +284,22 @@ signoff: signoff-part signoff-top
 	scripts/own_checks.sh || status=1; \
 	for level in part top; do \
 	  tail -n 1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || { echo "signoff: sbp_$$level is not SIGNOFF PASS"; status=1; }; \
+	done; \
+	exit $$status
+
+# the release bars on the layouts that make signoff built, which it does not
+# rebuild: both levels side by side, each with its own output folder under
+# build/release and its log, failing unless both end in SIGNOFF PASS
+RELEASE ?= build/release
+.PHONY: release-check
+release-check:
+	mkdir -p $(RELEASE)
+	signoff run signoff/sbp_part.toml -j $(SIGNOFF_PART_THREADS) --release --out $(RELEASE)/sbp_part >$(RELEASE)/sbp_part.log 2>&1 & \
+	signoff run signoff/sbp_top.toml -j $(NUM_CORES) --release --out $(RELEASE)/sbp_top >$(RELEASE)/sbp_top.log 2>&1; \
+	wait; \
+	status=0; \
+	for level in sbp_part sbp_top; do \
+	  echo "$$level: $$(tail -n 1 $(RELEASE)/$$level.log)"; \
+	  tail -n 1 $(RELEASE)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	exit $$status

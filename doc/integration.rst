@@ -275,8 +275,12 @@ LEF         ``handoff-lef``      the abstract, from the routed layout
 Liberty     ``handoff-lib``      one view at each of SS, TT and FF
 netlist     ``handoff-netlist``  the final netlist, scan chains and hold buffers
                                  included
-SPEF        ``handoff-spef``     the extracted parasitics (``final.spef``), one file for
-                                 SS, TT and FF, since the kit has one set of RC rules
+SPEF        ``handoff-spef``     the parasitics extracted from the final database, one
+                                 file for each of SS, TT and FF (``LEVEL_ss.spef`` and
+                                 so on); the kit has one set of RC rules, so the three
+                                 hold the same extraction. On run 21's partition it
+                                 equalled the sign-off's but for the escaping of
+                                 hierarchy separators in net names
 SDC         ``handoff-sdc``      the constraints of ``func`` and of ``shift``, written
                                  flat from the final layout with the tree built at SS,
                                  beside the level's source constraints and

@@ -588,12 +588,11 @@ script                          target                                          
 ==============================  =================================================  ===============================
 ``flat_timing.tcl``             setup at SS, hold at SS and FF, ``func`` and       slack 0 ps
                                 ``shift``, flat with both levels' parasitics
-``clock_report.tcl``            ``core_clk`` insertion to every flop and memory    600 ps, skew 100 ps
-                                clock pin, and skew across the core domain
-``clock_instances.tcl``         each clock per instance in ``func`` and ``shift``  600 ps, skew 100 ps
-                                at SS, TT and FF: arrival at the partition's
-                                clock pin, insertion to flops and to memory
-                                clock pins, skew and worst clock-pin slew
+``clock_instances.tcl``         each clock per instance, at SS in ``func`` and     600 ps, skew 100 ps
+                                ``shift``: arrival at the partition's clock pin,
+                                insertion to flops and to memory clock pins,
+                                skew and worst clock-pin slew, and skew across
+                                the core domain
 ``hold_buffers.tcl``            hold buffer area over standard-cell area, per      under 10%
                                 level
 ``vt_share.tcl``                SLVT cells over all standard cells, per level and  28%
@@ -675,35 +674,55 @@ it reports the worst path into and out of each partition instance, through
 that instance's pins. Full reports are written to
 ``timing/MODE_CORNER``.
 
-Clock report
-^^^^^^^^^^^^
+Clock reports
+^^^^^^^^^^^^^
 
-The report is taken flat at SS in ``func``, always with propagated clocks.
+``scripts/clock_instances.tcl`` takes the clock figures flat, always with
+propagated clocks, for one mode and one corner a session. The own checks run
+it at SS in ``func`` and in ``shift``; ``make clock-reports`` runs it in both
+modes at SS, TT and FF on the final layouts and writes its tables to
+``build/checks/final/clock_instances``.
+
 The sinks are the clock pins of every edge-triggered register and the clock
-pins of all 48 memories. A sink's insertion is the late arrival of the
-rising edge there, with the constraints' derates, less that at the clock
-port (the port driver's delay). Each memory pin counts 80 ps more, for the
-insertion inside the macro that its abstract omits. Skew is the latest
-minus the earliest insertion.
+pins of all 48 memories, each memory pin taken once. A sink's insertion is
+the late arrival of the rising edge there, with the constraints' derates,
+less that at the clock port (the port driver's delay). Each memory pin
+counts 80 ps more, for the insertion inside the macro that its abstract
+omits. Skew is the latest minus the earliest insertion.
 
-The figures are given for ``core_clk`` in each partition instance, in the
-rest of the top (``u_spine``) and across the whole core domain, where the
-skew limit applies, and for each ``smpN_clk`` tree, where only the insertion
-limit applies. The report also names the earliest and the latest
-``core_clk`` sink and the clock pin with the worst slew at SS, as figures
-without a limit, since the sign-off judges clock-pin slew at TT. A sink
-reached by no clock or by two fails the report.
-``clock/clock_arrivals.tsv`` lists every sink with its clock and insertion.
+For each clock in each partition instance and in ``u_spine`` the report
+gives the arrival at the partition's clock pin (read at the port buffer
+behind it, since a hierarchical pin has no timing node), the count and the
+minimum, mean and maximum insertion to flops and to memory clock pins, the
+skew and the worst clock-pin slew of either edge; then the same across the
+whole core domain, where the skew limit applies. The insertion limit applies
+to every row. It also names the earliest and the latest ``core_clk`` sink.
+Clock-pin slew is given without a limit, since the sign-off judges it at TT.
+A sink reached by no clock or by two fails the report.
+``MODE_CORNER.tsv`` holds the rows and ``MODE_CORNER_arrivals.tsv`` every
+sink with its clock and insertion. With the skew limit set to 50 ps
+(``CHECK_SKEW_PS=50``) it fails on the 84.3 ps across the core domain of
+run 21 at SS.
 
-``make clock-reports`` runs ``scripts/clock_instances.tcl`` on the final
-layouts in both modes at SS, TT and FF, with the same sinks and limits, and
-writes a table for each to ``build/checks/final/clock_instances``. For each
-clock in each partition instance and in ``u_spine`` it gives the arrival at
-the partition's clock pin (read at the port buffer behind it, since a
-hierarchical pin has no timing node), the minimum, mean and maximum insertion
-to flops and to memory clock pins, the skew and the worst clock-pin slew of
-either edge. With the skew limit set to 50 ps (``CHECK_SKEW_PS=50``) it fails
-on the 84.3 ps across the core domain at SS.
+In ``shift`` the constraints hold ``scan_en`` at 1, and OpenSTA passes no
+rising edge through a clock gate whose SE is held at 1: the first version
+of the script stopped at the first register behind a gate, which had only
+a falling arrival. The script now reads the arrivals with ``scan_en`` free,
+after showing that its fanout ends, through buffers, only at the SE pins of
+scan flops and clock gates. Those pins have timing checks and no arc to an
+output, so the value of ``scan_en`` changes no delay on a clock path, and
+the shift figures equal those of ``func``. On run 21 the fanout held 95
+clock-gate SE pins (39 at the top, 14 in each partition) and 30,877
+scan-flop SE pins. The proof was seen to fail on a copy of run 21's top
+netlist and SS parasitics in which the clock buffer
+``clkbuf_leaf_7_core_clk`` was made an AND gate with ``scan_en`` on its
+second input::
+
+  clock instances: FAIL (scan_en reaches clkbuf_leaf_7_core_clk/B of AND2x6_ASAP7_75t_SL,
+  which is neither a buffer nor the SE pin of a scan flop or clock gate)
+
+The own clock check and ``make clock-reports`` were two scripts with the
+same sink collection until they were folded into this one.
 
 Cell counts
 ^^^^^^^^^^^

@@ -4,6 +4,56 @@ set status [catch {
   }
   source scripts/flat_load.tcl
 
+  # shift holds scan_en at 1, and OpenSTA passes no rising edge through a
+  # clock gate whose SE is held at 1, so the registers behind the gates would
+  # have no rising arrival. The clock arrivals are read with scan_en free,
+  # once its fanout is shown to end, through buffers, only at SE pins of scan
+  # flops and clock gates. Those pins have timing checks and no arc to an
+  # output, so the value of scan_en changes no delay on a clock path
+  if {$mode eq "shift"} {
+    set scan_en [get_ports -quiet scan_en]
+    if {$scan_en eq ""} {
+      error "the design has no scan_en port"
+    }
+    unset_case_analysis $scan_en
+    # get_fanout does not cross into a hierarchical instance, so each
+    # partition's own scan_en pin is a start too
+    set starts [list $scan_en]
+    foreach instance $partitions {
+      set pin [get_pins -quiet $instance/scan_en]
+      if {$pin eq ""} {
+        error "$instance has no scan_en pin"
+      }
+      lappend starts $pin
+    }
+    set gate_pins 0
+    set flop_pins 0
+    set buffers 0
+    foreach start $starts {
+      foreach pin [get_fanout -from $start -trace_arcs all] {
+        if {[get_property $pin is_hierarchical] || [get_property $pin is_port]} {
+          continue
+        }
+        set name [get_full_name $pin]
+        set cell [get_property [$pin instance] ref_name]
+        set lib_pin [get_property $pin lib_pin_name]
+        if {[string match {ICG*} $cell] && $lib_pin eq "SE"} {
+          incr gate_pins
+        } elseif {[string match {SDF*} $cell] && $lib_pin eq "SE"} {
+          incr flop_pins
+        } elseif {[regexp {^(BUF|HB)} $cell] && $lib_pin in {A Y}} {
+          incr buffers
+        } else {
+          error "scan_en reaches $name of $cell, which is neither a buffer nor the SE pin of a scan flop or clock gate"
+        }
+      }
+    }
+    if {!$gate_pins} {
+      error "scan_en reaches no clock gate, so the arrivals in shift need no free scan_en"
+    }
+    puts "clock $mode $corner: scan_en reaches $gate_pins clock-gate SE pins and $flop_pins scan-flop SE pins through [expr {$buffers / 2}] buffers; arrivals are read with scan_en free"
+  }
+
   set insertion_limit 600.0
   if {[info exists ::env(CHECK_INSERTION_PS)]} {
     set insertion_limit $::env(CHECK_INSERTION_PS)
@@ -99,8 +149,11 @@ set status [catch {
     }
     return [expr {[late_rise $pin] - $::port_arrival($clock)}]
   }
+  # every sink with its insertion goes to a table
   array set arrivals {}
   array set worst_slew {}
+  set sink_table [open $reports/${mode}_${corner}_arrivals.tsv w]
+  puts $sink_table "pin\tkind\tclock\tarrival_ps"
   foreach {pin kind} $sinks {
     set name [get_full_name $pin]
     set pin_clocks [get_property $pin clocks]
@@ -112,6 +165,15 @@ set status [catch {
     if {$kind eq "memory"} {
       set arrival [expr {$arrival + $memory_offset}]
     }
+    puts $sink_table [format "%s\t%s\t%s\t%.1f" $name $kind $clock $arrival]
+    if {$clock eq "core_clk"} {
+      if {![info exists earliest_sink] || $arrival < [lindex $earliest_sink 0]} {
+        set earliest_sink [list $arrival $name]
+      }
+      if {![info exists latest_sink] || $arrival > [lindex $latest_sink 0]} {
+        set latest_sink [list $arrival $name]
+      }
+    }
     set slew [pin_slew $pin]
     foreach group [list [group_of $name] all] {
       lappend arrivals($clock,$group,$kind) $arrival
@@ -121,6 +183,13 @@ set status [catch {
       }
     }
   }
+
+  close $sink_table
+  if {![info exists earliest_sink]} {
+    error "core_clk reaches no sink"
+  }
+  puts [format "clock %s %s core_clk earliest sink %.1f ps %s" $mode $corner {*}$earliest_sink]
+  puts [format "clock %s %s core_clk latest sink %.1f ps %s" $mode $corner {*}$latest_sink]
 
   # partition clock pins
   # a hierarchical pin has no timing node, so its arrival is read at the

@@ -78,12 +78,15 @@ for mode in func shift; do
   done
 done
 
-# clock trees, always propagated
-check "clock_report func SS" env SIGNOFF_MODE=func CHECK_CORNER=SS \
-  CHECK_REPORTS="$out/clock" CHECK_MEMORY_VIEWS=$flow/views \
-  CHECK_PART_NETLIST="$part_netlist" CHECK_TOP_NETLIST="$top_netlist" \
-  CHECK_PART_SPEF="$(spef sbp_part SS)" CHECK_TOP_SPEF="$(spef sbp_top SS)" \
-  "${sta_run[@]}" scripts/clock_report.tcl
+# clock trees at SS in both modes, always propagated; make clock-reports
+# adds TT and FF
+for mode in func shift; do
+  check "clock_instances $mode SS" env SIGNOFF_MODE=$mode CHECK_CORNER=SS \
+    CHECK_REPORTS="$out/clock" CHECK_MEMORY_VIEWS=$flow/views \
+    CHECK_PART_NETLIST="$part_netlist" CHECK_TOP_NETLIST="$top_netlist" \
+    CHECK_PART_SPEF="$(spef sbp_part SS)" CHECK_TOP_SPEF="$(spef sbp_top SS)" \
+    "${sta_run[@]}" scripts/clock_instances.tcl
+done
 
 # clock gates and the registers behind each
 for level in sbp_part sbp_top; do

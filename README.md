@@ -75,15 +75,12 @@ the assembly in both modes at SS and FF; the own clock report, clock gate,
 hold buffer, SLVT, channel and scan shift checks on the routed levels; the
 bump array that the package must provide (interface manual, Integration).
 
-Open: nothing of the sign-off or of the own checks of `make signoff`. Of
-the hand-off, the per-instance clock reports (`make
-clock-reports`, `scripts/clock_instances.tcl`) pass in `func` at SS, TT and
-FF on run 21's layouts, but in `shift` the script stops at the first sink,
-a flop clock pin that has a falling arrival and no rising one there, so the
-target fails; the cause is not found (row `clock_instances` in
-`signoff/pending`). The release run (a fresh clone, with
-`--release` at both levels) has not been run; `--release` on run 21's own
-layouts passes at both levels (`runs/reports/release_check_run21.txt`).
+Open: nothing of the sign-off or of the own checks of `make signoff`. The
+release run (a fresh clone, with `--release` at both levels) has not been
+run; `--release` on run 21's own layouts passes at both levels
+(`runs/reports/release_check_run21.txt`). The per-instance clock reports
+(`make clock-reports`) pass in both modes at SS, TT and FF on run 21's
+layouts.
 
 Known weaknesses:
 
@@ -102,9 +99,6 @@ Known weaknesses:
   through the M6 pins of its abstract (physical design manual, Power
   grid), so a change of the partition's supply pins calls for the top's
   analysis again;
-- `scripts/clock_instances.tcl` repeats the sink collection and the flat
-  figures of `scripts/clock_report.tcl` (their SS `func` figures agree on
-  run 21); the own clock report should become one mode and corner of it;
 - the top's tree delays 85 leaves by a BUFx4 each to bring the spine's
   earliest registers up to the partitions' (run 21), which costs clock power.
 
