@@ -451,15 +451,19 @@ it fails with ``cmd_ready`` unknown at every checked edge.
 55 s.
 
 The mutants check of the sign-off passed with its default draw and with
-``--seed 2``.
+``--seed 2``. The ``--seed 2`` draws of both levels were run again at
+commit 32f14e2, with the ``reload`` run in the plan (``signoff run ...
+--only mutants --seed 2``; 620 s at the top, 206 s in the partition):
 
-=======  ===========  =============  =========================================
-draw     all modules  control logic  survivors
-=======  ===========  =============  =========================================
-default  30 of 30     20 of 20       none
-seed 2   29 of 30     18 of 20       three in the sample FIFO, listed under
-                                     Misses
-=======  ===========  =============  =========================================
+=================  ===========  =============  ======================================
+draw               all modules  control logic  survivors
+=================  ===========  =============  ======================================
+top, default       30 of 30     20 of 20       none
+top, seed 2        29 of 30     18 of 20       three in the sample FIFO, listed under
+                                               Misses; the same three before and
+                                               after the ``reload`` run was added
+partition, seed 2  29 of 30     19 of 20       two, listed under Misses
+=================  ===========  =============  ======================================
 
 Both draws had left 27 of 30 and 18 of 20 before the runs of the test plan
 took their present form. These survivors are now caught:
@@ -534,6 +538,49 @@ Each of the three fails the FIFO unit bench (deep overflow, the
 ``reset_abort`` count, and the pointers held at zero in reset), as seen on
 a scratch copy of ``sbp_smp_fifo`` with the same change. The unit benches
 do not count in the sign-off's mutants check.
+
+The partition's ``--seed 2`` draw leaves two survivors:
+
+- ``u_fifo.smp_live_prev`` inverted, the second of the three above.
+- the reset value of ``u_window.pending_q`` set to 1
+  (``rtl/sbp_range_window.sv``, line 159). The bit marks a last group of a
+  burst whose history write has not ended; ``complete_q`` counts a written
+  burst when ``write_last`` comes while it is set. ``write_last`` is the
+  history's registered ``in_valid & in_last``, and the valid bits from the
+  window to the history (``read_valid_q``, ``filter_valid_q``,
+  ``out_valid`` in the clutter filter, ``write_last_q`` in the history) are
+  all cleared by the same core reset. So after a reset no ``write_last``
+  comes before the window has fired a last group, which sets the bit in
+  both designs, and ``cfg_release`` clears it in both.
+
+``scripts/window_reset_equiv.sh`` proves the second with Yosys, in CI. It
+flattens ``sbp_part`` as written and with the window's ``pending_q``
+resetting to 1, and matches every signal by name but that register. The
+window's inputs from the correlator and the sample FIFO's
+``reset_abort`` are cut to free inputs, so the proof holds for any input
+words and leaves the sample side out. The memories are black boxes whose
+read data are cut to free inputs shared by both designs; their addresses,
+enables and write data are matched and proved like any other signal.
+Yosys's equivalence takes every register to step at once, so in proof
+copies of the window, the clutter filter and the history each clock gate
+becomes an enable (``enable | scan_en``) of the register processes on its
+clock: the gate's latch passes that value as it stands before the rising
+edge, and every enable there is a register or logic of the same clock.
+``equiv_simple`` and ``equiv_induct`` prove all 846 matched signals, among
+them ``full``, the status and history response registers, in 2 s::
+
+  pass  pending_q=1'b1: Of those cells 846 are proven and 0 are unproven.
+
+With ``complete_q`` resetting to 1 instead, the full flag comes one burst
+early, and the script fails::
+
+  FAIL  complete_q=5'd1: Of those cells 840 are proven and 2 are unproven.
+        Unproven $equiv ...: \full_gold \full_gate
+        Unproven $equiv ...: \u_window.full_gold \u_window.full_gate
+
+A first attempt that kept the clock gates as their latch model under
+``clk2fflogic`` left 19 of 888 signals unproven, the gated clocks among
+them, since their latches have no reset.
 
 The default draw of the ``sbp_part`` sign-off leaves one survivor, the
 reset value of bit 4 of ``u_fifo.u_rd_sync.sync_stage`` set to 1 (the

@@ -30,6 +30,8 @@ step four_state scripts/sim_four_state.sh
 
 # the FIFO read-pointer synchronizer's reset value changes no output
 step rd_sync_equiv scripts/rd_sync_equiv.sh
+# the window's pending bit's reset value changes no output of the partition
+step window_reset_equiv scripts/window_reset_equiv.sh
 
 # testbench on the RTL, with coverage (from RTL freeze on) and mutants
 step bench signoff run signoff/sbp_top.toml --only lock,design,bench,coverage,mutants -j 8
