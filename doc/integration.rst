@@ -6,7 +6,8 @@ It holds four copies of the partition ``sbp_part``, each fed by one receive
 chain, and the spine ``u_spine`` placed flat between them. The block has
 five clock inputs, five resets, a sample input for each partition, a command
 stream in, a report stream out and 24 scan chains. It was signed off at both
-levels in run 21.
+levels in run 22, release 1.0 (one ``make -j 2 signoff`` on a fresh clone of
+commit 32f14e2), and every figure below is from that run.
 
 Ports and budgets
 -----------------
@@ -59,8 +60,8 @@ every output                                        5 fF
 ==================================================  ======================================
 
 Every switching port has a buffer of its own inside the block. The
-sign-off of run 21 met every budget above with those buffers in the path,
-and flat timing of the assembly put the worst sample input 25.3 ps inside
+sign-off of run 22 met every budget above with those buffers in the path,
+and flat timing of the assembly put the worst sample input 24.5 ps inside
 its setup at SS.
 
 Clocks
@@ -87,20 +88,41 @@ the die centre, which drives four equal branches, one to each partition's
 ``core_clk`` pin. The spine's own tree is delayed to the partitions' mean
 arrival. Each ``smpN_clk`` runs from its pin to the partition's ``smp_clk``
 pin beside it, where a small tree serves the sample register and the FIFO
-write side. The clock report of run 21 gives these figures at SS, from the
+write side. The clock report of run 22 gives these figures at SS, from the
 pin:
 
 ==================  ====================  =========  ===========
 clock               insertion             skew       limits
 ==================  ====================  =========  ===========
-``core_clk``        381.3 to 465.6 ps     84.3 ps    600 ps,
+``core_clk``        389.7 to 467.8 ps     78.1 ps    600 ps,
                                                      100 ps
-``smpN_clk``        101.5 to 117.9 ps     16.3 ps    600 ps
+``smpN_clk``        101.2 to 118.2 ps     17.0 ps    600 ps
 ==================  ====================  =========  ===========
 
 Insertion to a memory counts its pin arrival plus the 80 ps inside it.
-The sign-off read a worst clock-pin slew of 34.0 ps at TT at the top, against
+The sign-off read a worst clock-pin slew of 34.3 ps at TT at the top, against
 a limit of 60 ps.
+
+``make clock-reports`` gives these figures for each instance (``u_part0`` to
+``u_part3`` and ``u_spine``) and each clock, in ``func`` and ``shift`` at SS,
+TT and FF, from the final layouts with the sign-off's netlists and
+parasitics: the arrival at the partition's clock pin, the count and the
+minimum, mean and maximum insertion to flops and to memory clock pins, the
+skew within the instance and the worst clock-pin slew, then the flat figures
+across the core domain against the 600 ps and 100 ps limits. It writes a
+table for each mode and corner under ``build/checks/final/clock_instances``;
+the verification manual (Clock reports) gives the method. The clocks do not
+change with the mode, so ``shift`` gives the figures of ``func``. Across the
+core domain, run 22 reads:
+
+======  ==========================  ========  ==================================
+corner  insertion, flops and        skew      worst clock-pin slew
+        memory pins
+======  ==========================  ========  ==================================
+SS      389.7 to 467.8 ps           78.1 ps   62.3 ps, a memory clock pin
+TT      312.5 to 380.3 ps           67.8 ps   56.6 ps, ``u_fifo/smp_live_prev``
+FF      270.9 to 339.9 ps           68.9 ps   56.5 ps, ``u_fifo/smp_live_prev``
+======  ==========================  ========  ==================================
 
 In ``shift`` every clock, the sample clocks included, runs at a period of
 10 ns (100 MHz). The crossing bound
@@ -157,7 +179,7 @@ top bits             chain                       clock         flops         at
 ===================  ==========================  ============  ============  ===========
 
 The lengths are those traced from the netlists, as the verification manual
-(Scan shift) describes. In run 21 the shift check passed 64 bits through
+(Scan shift) describes. In run 22 the shift check passed 64 bits through
 all 24 chains in 1,606 cycles, the longest chain plus 64.
 
 ``scan_en`` selects the mode and must be low in functional operation. In
@@ -204,10 +226,10 @@ tree's skew. Mirroring changes no electrical view, and the MX and R180
 copies sit 24 nm above the 8.64 um grid, so their mirrored M4 pins land on
 the top's tracks as the R0 and MY copies' do. The floorplan check tests
 every pin in every orientation, as the physical design manual (Partition
-pins) gives. In run 21 flat timing of the assembly put the
-worst sample inputs of the four copies between 25.3 and 25.5 ps of setup
+pins) gives. In run 22 flat timing of the assembly put the
+worst sample inputs of the four copies between 24.5 and 24.9 ps of setup
 slack at SS, and the sign-off of the top, with the partition as its Liberty
-view, met setup by 9.0 ps and hold by 8.2 ps.
+view, met setup by 18.6 ps and hold by 6.0 ps.
 
 Supply
 ------
@@ -228,7 +250,7 @@ bumps                                63 VDD, 56 VSS
 ===================================  ===============================================
 
 The static drop limit of 3% a rail is shared as 1% for the partition and 2%
-for the top. The drop of each level was measured by the sign-off of run 21:
+for the top. The drop of each level was measured by the sign-off of run 22:
 
 ==================  ======  ======================  ======================
 level               share   VDD                     VSS
@@ -238,7 +260,7 @@ top                 2%      1.38% (8.70 mV)         1.39% (8.78 mV)
 sum                 3%      2.34%                   2.34%
 ==================  ======  ======================  ======================
 
-The top's grid was aimed at 1.7%, and run 21 leaves 0.6 points of its share
+The top's grid was aimed at 1.7%, and run 22 leaves 0.6 points of its share
 for later changes. The figures rest on the array above. A sparser array or
 smaller pads call for the analysis again, as the physical design manual
 (Power grid) derives.
@@ -278,9 +300,9 @@ netlist     ``handoff-netlist``  the final netlist, scan chains and hold buffers
 SPEF        ``handoff-spef``     the parasitics extracted from the final database, one
                                  file for each of SS, TT and FF (``LEVEL_ss.spef`` and
                                  so on); the kit has one set of RC rules, so the three
-                                 hold the same extraction. On run 21's partition it
-                                 equalled the sign-off's but for the escaping of
-                                 hierarchy separators in net names
+                                 hold the same extraction. On run 22 the files of
+                                 both levels equalled the sign-off's but for the
+                                 escaping of hierarchy separators in net names
 SDC         ``handoff-sdc``      the constraints of ``func`` and of ``shift``, written
                                  flat from the final layout with the tree built at SS,
                                  beside the level's source constraints and
@@ -314,23 +336,38 @@ The views leave these things out:
 Open items
 ----------
 
-Nothing of the sign-off is open. One ``make -j 2 signoff`` on a clean
-checkout of commit 6849188 (run 21) ended in ``SIGNOFF PASS`` for
-``sbp_part`` (28 checks) and ``sbp_top`` (29 checks), every own check
-passed (11 of 11), and no item of the sign-off is pending. These weaknesses
+Nothing of the sign-off or of the hand-off is open. Release 1.0 is run 22:
+one ``make -j 2 signoff`` on a fresh clone of commit 32f14e2 ended in
+``SIGNOFF PASS`` for ``sbp_part`` (28 checks) and ``sbp_top`` (29 checks),
+every own check passed (12 of 12), the sign-off with ``--release`` passed
+at both levels (29 and 30 checks), and no item is pending. These weaknesses
 are known:
 
+- The top's Liberty views, its flat constraints and the ECO stage read the
+  flow's parasitics, in which the net
+  ``net_u_spine/u_scheduler/delaybuf_12_core_clk_split_0`` of the top's
+  clock tree is not found, since the tree stage names it with the buffer's
+  full path. That net has no parasitics in those views; the sign-off reads
+  its own extraction and finds it. Its effect on the views was not
+  measured.
+- The flow does not repeat exactly: from the same placement, the
+  partition's tree stage mirrored one cell more or less in two runs, and
+  every later stage differed. A rebuild from a checkout therefore gives a
+  layout that meets every target in both runs so far but is not the same
+  file.
 - One mutant of the partition's draw survives. It changes the reset value
   of one bit of the read-pointer synchronizer in the sample FIFO, and CI
   proves that it changes no output.
-- Three mutants of the ``--seed 2`` draw in the sample FIFO were caught
-  only by the FIFO's unit bench, and that draw has not been run again since
-  the ``reload`` run was added.
+- The ``--seed 2`` draws leave three mutants of the sample FIFO at the top
+  and one in the partition (besides the window's ``pending_q`` reset
+  mutant, which CI proves to change no output). The FIFO's unit bench
+  catches all three.
 - The memories have no layout and only typical views, as the hand-off
-  views above leave them. The sign-off's DRC ran on its default draw of
-  windows, 203 of the top's 1,015 and 42 of the partition's 208.
+  views above leave them. The sign-off's DRC runs on a draw of windows,
+  203 of the top's 1,015 and 42 of the partition's 208; the review draws
+  of run 22 are given in its record.
 - The top's drop is set mostly by the way the analysis reaches each
   partition through the M6 pins of its abstract, so a change of those pins
   calls for the top's analysis again.
-- The top's tree delays 85 leaves by a BUFx4 each to bring the spine's
-  earliest registers up to the partitions', which costs clock power.
+- The top's tree delays early leaves of the spine by a BUFx4 each (28 in
+  run 22), which costs clock power.

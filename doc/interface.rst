@@ -376,8 +376,8 @@ lattice                                20 um, centred on the die, first column
 bumps                                  63 VDD, 56 VSS
 =====================================  ==========================================
 
-The static drop of the top (1.38% VDD, 1.39% VSS, run 21) and the
-partition's (0.96% VDD, 0.95% VSS, run 21) rest on these bumps. A sparser
+The static drop of the top (1.38% VDD, 1.39% VSS, runs 21 and 22) and the
+partition's (0.96% VDD, 0.95% VSS, runs 21 and 22) rest on these bumps. A sparser
 array or smaller pads call for a new analysis, as the physical design
 manual (Power grid) derives.
 

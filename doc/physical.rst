@@ -56,6 +56,11 @@ target                 database              work
 ``ci``                                       ``part-gpl``, ``check-floorplan``, ``early``
 ``signoff``                                  every level, then the sign-off of both
                                              (``--record``) and the own checks
+``release-check``                            the sign-off with ``--release`` on both
+                                             levels' final layouts, each with its own
+                                             output folder under ``build/release``
+``clock-reports``                            per-instance clock figures of the final
+                                             layouts in both modes at SS, TT and FF
 ``images``                                   placement by unit and routed layout of both
                                              levels
 =====================  ====================  ==============================================
@@ -319,7 +324,7 @@ top routed 1,302 um of M7 in run 19). With the new bumps and M8 and M9, the
 trial on the floorplan, partitions only, gave 8.7 mV (1.39%) on VDD and
 8.8 mV (1.40%) on VSS, against 12.4 mV and 14.3 mV with the new bumps on
 the old grid. The sign-off read 8.70 mV (1.38%) on VDD and 8.78 mV (1.39%)
-on VSS on the routed top of run 21, with the spine's cells, which leaves
+on VSS on the routed top of run 21, and again in run 22, with the spine's cells, which leaves
 0.6 points of the top's share for later changes.
 
 Clock trees

@@ -8,7 +8,7 @@ any hold repair and only show what the repair will face. Memory timing rests
 on the kit's typical-only views with a 10% derate, so every timing figure
 here is an estimate. Overflow is the placer's routability estimate until
 global routing has run. The pictures in this folder are written by
-``make images`` from the databases and GDS of run 20: the placement of each
+``make images`` from the databases and GDS of run 22: the placement of each
 level coloured by unit (``sbp_part_place.png``, ``sbp_top_place.png``,
 by ``flow/place_image.tcl`` and ``flow/place_image.py``) and the routed
 layout of each level from its final GDS, with the partition's layout merged
@@ -269,3 +269,14 @@ test, named in its commit message, and CI runs coverage.
      - 0 router violations; DRC 0 on 203 of 1,015 windows
      - 3,345; IR 1.38% VDD, 1.39% VSS; clock-pin slew 34.0 ps at TT; flat skew 84.3 ps
      - `top closure <records/07_top_closure.rst>`_
+   * - 22
+     - 32f14e2
+     - both
+     - release 1.0: fresh clone, empty build folder, make -j 2 signoff: SIGNOFF PASS sbp_part (28 checks), SIGNOFF PASS sbp_top (29 checks), own checks 12 of 12; --release at both levels PASS (29, 30); make views, make clock-reports
+     - +18.6
+     - 0
+     - +6.0
+     - 0
+     - 0 router violations; DRC 0 on 203 of 1,015 windows
+     - 3,339; IR 1.38% VDD, 1.39% VSS; clock-pin slew 34.3 ps at TT; flat skew 78.1 ps
+     - `release <records/08_release.rst>`_

@@ -1,32 +1,32 @@
 name,figure,value
 sbp_part,bench_doppler_lanes,1
 sbp_part,bench_frame_cycles,16436
-sbp_part,cell_area_um2,4771.09
+sbp_part,cell_area_um2,4770.87
 sbp_part,core_area_um2,19848.6
 sbp_part,die_area_um2,20155.4
 sbp_part,excepted_endpoints,354
 sbp_part,exceptions,10
-sbp_part,hold_slack_ns,0.00651
+sbp_part,hold_slack_ns,0.006372
 sbp_part,max_delays_ns,0.941
 sbp_part,period_ns,0.941
-sbp_part,power_mw,95.1598
-sbp_part,setup_slack_ns,0.006192
+sbp_part,power_mw,95.1613
+sbp_part,setup_slack_ns,0.005453
 sbp_part,synth_cells,25604
 sbp_part,timed_endpoints,29072
-sbp_part,wire_length_um,184271
+sbp_part,wire_length_um,184265
 sbp_top,bench_doppler_lanes,1
 sbp_top,bench_frame_cycles,16436
-sbp_top,cell_area_um2,3344.97
+sbp_top,cell_area_um2,3338.51
 sbp_top,core_area_um2,96630.4
 sbp_top,die_area_um2,97305.8
 sbp_top,excepted_endpoints,98
 sbp_top,exceptions,7
 sbp_top,frame_lane_cycles,16436
-sbp_top,hold_slack_ns,0.00815
+sbp_top,hold_slack_ns,0.00597
 sbp_top,max_delays_ns,10.941
 sbp_top,period_ns,0.941
-sbp_top,power_mw,389.288
-sbp_top,setup_slack_ns,0.008984
+sbp_top,power_mw,389.297
+sbp_top,setup_slack_ns,0.018594
 sbp_top,synth_cells,19986
 sbp_top,timed_endpoints,16138
-sbp_top,wire_length_um,124085
+sbp_top,wire_length_um,124408
