@@ -347,9 +347,11 @@ are known:
   flow's parasitics, in which the net
   ``net_u_spine/u_scheduler/delaybuf_12_core_clk_split_0`` of the top's
   clock tree is not found, since the tree stage names it with the buffer's
-  full path. That net has no parasitics in those views; the sign-off reads
-  its own extraction and finds it. Its effect on the views was not
-  measured.
+  full path. That net has no parasitics in those sessions; the sign-off
+  reads its own extraction and finds it. With the net renamed in a scratch
+  session so that its parasitics are read, the top's SS and FF Liberty
+  views and both flat SDCs came out the same as the released files, number
+  for number.
 - The flow does not repeat exactly: from the same placement, the
   partition's tree stage mirrored one cell more or less in two runs, and
   every later stage differed. A rebuild from a checkout therefore gives a

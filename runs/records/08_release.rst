@@ -137,6 +137,12 @@ flat SDC's computed budgets or in the ECO stage's timing. The tree stage
 names the nets of split leaves ``net_`` followed by the buffer's full name;
 run 21 had the same with ``delaybuf_14``. The sign-off and the own checks
 read their own extraction and the sign-off's netlist, in which the net is
-found. Its effect on the views was not measured. The cure is a net name
-with ``net_`` after the last separator, a change to the tree stage that
-calls for a new run, so it is left open for the next release.
+found. To measure its effect, the top's view session was run again at SS
+and at FF on run 22's final database with that net renamed to
+``u_spine/u_scheduler/net_delaybuf_12_core_clk_split_0`` in the database
+and in a copy of the parasitics, so that it was found (no STA-1650); and so
+was the flat SDC session of each mode. The Liberty views and both SDCs came
+out the same as the released files, number for number. The ECO stage was
+not run again that way. The cure is a net name with ``net_`` after the
+last separator, a change to the tree stage that calls for a new run, so it
+is left for the next release.

@@ -86,9 +86,7 @@ checks on the routed levels; the hand-off views (`make views`) and the
 integration notes (`doc/integration.rst`); the bump array that the package
 must provide (interface manual, Integration).
 
-Open: nothing of the sign-off or of the own checks. The hand-off views are
-all written, but the top's Liberty views and flat constraints lack the
-parasitics of one clock net (the second weakness below).
+Open: nothing of the sign-off, of the own checks or of the hand-off.
 
 Known weaknesses:
 
@@ -101,8 +99,12 @@ Known weaknesses:
   (`net_u_spine/u_scheduler/delaybuf_12_core_clk_split_0`, named by the
   tree stage with the buffer's full path) is not found, so it has no
   parasitics there; the sign-off and the own checks read their own
-  extraction and find it. The cure changes the tree stage and is left
-  for the next release;
+  extraction and find it. With the net renamed in a scratch session so
+  that its parasitics are read, the top's SS and FF Liberty views and both
+  flat SDCs came out the same as the released files, number for number;
+  the ECO stage was not run again that way. The cure (a net name with
+  `net_` after the last separator) changes the tree stage and is left for
+  the next release;
 - one mutant of the partition's default draw survives (the reset value of
   one read-pointer synchronizer bit in the sample FIFO,
   `rtl/sbp_sync2.sv`); it changes no output, which
