@@ -3,6 +3,7 @@
 # VALUE is a reset value of the FIFO's read pointer synchronizer in hex (8 bits, stage 1 in 7:4), default 10 01
 set -euo pipefail
 cd "$(dirname "$0")/.."
+source scripts/equiv_run.sh
 
 out=${EQUIV_DIR:-build/rd_sync_equiv}
 mkdir -p "$out"
@@ -60,19 +61,7 @@ EOF
   # the changed register and its output are the only signals left unmatched
   printf '%s\n' u_rd_sync.sync_stage u_rd_sync.q rd_gray_smp > "$dir/blacklist.txt"
 
-  if ! yosys -q -l "$dir/equiv.log" "$dir/equiv.ys" > /dev/null 2>&1; then
-    echo "FAIL  $value: yosys stopped, see $dir/equiv.log"
-    failures=$((failures + 1))
-    continue
-  fi
-  summary=$(grep -m1 "Of those cells" "$dir/equiv.log" | sed 's/^ *//')
-  if grep -q "Equivalence successfully proven" "$dir/equiv.log"; then
-    echo "pass  reset value 8'h$value: $summary"
-  else
-    echo "FAIL  reset value 8'h$value: $summary"
-    grep "Unproven \$equiv" "$dir/equiv.log" | sed 's/^ */      /' || true
-    failures=$((failures + 1))
-  fi
+  equiv_run "$dir" "reset value 8'h$value" || failures=$((failures + 1))
 done
 
 echo "rd_sync_equiv: $(( $# - failures )) proved, $failures failed"

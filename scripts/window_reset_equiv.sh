@@ -5,6 +5,7 @@
 # reset value; default pending_q=1'b1
 set -euo pipefail
 cd "$(dirname "$0")/.."
+source scripts/equiv_run.sh
 
 out=${EQUIV_DIR:-build/window_reset_equiv}
 mkdir -p "$out"
@@ -117,20 +118,8 @@ EOF
   # the changed register is the only signal left unmatched
   echo "u_window.$register" > "$dir/blacklist.txt"
 
-  if ! yosys -q -l "$dir/equiv.log" "$dir/equiv.ys" > /dev/null 2>&1; then
-    echo "FAIL  $case: yosys stopped, see $dir/equiv.log"
-    failures=$((failures + 1))
-    continue
-  fi
-  summary=$(grep -m1 "Of those cells" "$dir/equiv.log" | sed 's/^ *//')
-  if grep -q "Equivalence successfully proven" "$dir/equiv.log" \
-     && grep -q "Presumably equivalent wires: sts_full_q_gold" "$dir/equiv.log"; then
-    echo "pass  $case: $summary"
-  else
-    echo "FAIL  $case: $summary"
-    grep "Unproven \$equiv" "$dir/equiv.log" | sed 's/^ */      /' || true
-    failures=$((failures + 1))
-  fi
+  # the status register that reads the full flag must be among the matched signals
+  equiv_run "$dir" "$case" "Presumably equivalent wires: sts_full_q_gold" || failures=$((failures + 1))
 done
 
 echo "window_reset_equiv: $(( $# - failures )) proved, $failures failed"
