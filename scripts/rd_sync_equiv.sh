@@ -48,20 +48,12 @@ expose -input w:rd_gray
 opt_clean
 rename sbp_smp_fifo gate
 design -stash gate
-
-design -copy-from gold -as gold gold
-design -copy-from gate -as gate gate
-equiv_make -blacklist $dir/blacklist.txt gold gate equiv
-hierarchy -top equiv
-equiv_simple -seq 5
-equiv_induct -seq 6
-equiv_status
 EOF
 
   # the changed register and its output are the only signals left unmatched
   printf '%s\n' u_rd_sync.sync_stage u_rd_sync.q rd_gray_smp > "$dir/blacklist.txt"
 
-  equiv_run "$dir" "reset value 8'h$value" || failures=$((failures + 1))
+  equiv_run "$dir" "reset value 8'h$value" 6 || failures=$((failures + 1))
 done
 
 echo "rd_sync_equiv: $(( $# - failures )) proved, $failures failed"

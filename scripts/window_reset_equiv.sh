@@ -104,22 +104,13 @@ rename sbp_part $design
 design -stash $design
 EOF
     done
-    cat <<EOF
-design -copy-from gold -as gold gold
-design -copy-from gate -as gate gate
-equiv_make -blacklist $dir/blacklist.txt gold gate equiv
-hierarchy -top equiv
-equiv_simple -seq 5
-equiv_induct -seq 12
-equiv_status
-EOF
   } > "$dir/equiv.ys"
 
   # the changed register is the only signal left unmatched
   echo "u_window.$register" > "$dir/blacklist.txt"
 
   # the status register that reads the full flag must be among the matched signals
-  equiv_run "$dir" "$case" "Presumably equivalent wires: sts_full_q_gold" || failures=$((failures + 1))
+  equiv_run "$dir" "$case" 12 "Presumably equivalent wires: sts_full_q_gold" || failures=$((failures + 1))
 done
 
 echo "window_reset_equiv: $(( $# - failures )) proved, $failures failed"
