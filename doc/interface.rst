@@ -256,10 +256,58 @@ bits     field         value
 31:16    DROPS         bursts dropped in all chains since the previous
                        header or reset, saturating at 0xFFFF
 15:12    CHAINS        ``CHAIN_ENABLE`` of the frame
-11:10    reserved      0
+11       reserved      0
+10       FULL_SCALE    1 if a bin of a data beat taken since the previous
+                       header beat was taken, or since the core reset ended,
+                       held 65535; else 0
 9:8      LANES         number of Doppler lanes, 1 to 3
 7:0      TAG           0xD5
 =======  ============  =====================================================
+
+Full-scale flag
+^^^^^^^^^^^^^^^
+
+``FULL_SCALE`` tells the firmware that a report reached the top of the
+16-bit range, so that it can raise ``MAGNITUDE_SHIFT`` for the next scene.
+It is new in release 1.1; in release 1.0 bit 10 is reserved and reads 0.
+The block keeps one flag:
+
+- it is set in a ``core_clk`` cycle in which a data beat is taken
+  (``rpt_valid`` and ``rpt_ready`` high) and at least one of its four bins
+  holds 65535, whether the bin was clipped or is exactly 65535;
+- it is cleared in the cycle in which a header beat is taken, and while
+  ``core_rst_n`` holds the core in reset;
+- a beat counts in the cycle in which it is taken: a beat at 65535 held by
+  ``rpt_ready`` low counts only when it is taken, and a beat lost with a
+  core reset never counts.
+
+A header beat carries the flag as it stands when the header is formed, in
+the first cycle of READOUT. A frame's READOUT begins only after a new
+ACQUIRE, and the previous READOUT ended when its last beat was taken, so
+every data beat of the previous report has been taken by then. The report's
+own data beats are taken only after its header. No beat is therefore taken
+between the cycle in which a header is formed and the cycle in which it is
+taken, and ``FULL_SCALE`` of a header covers exactly the data beats taken
+since the previous header beat was taken: those of the previous report. One
+beat is taken in a cycle, so a header's clear and a data beat's set never
+fall in one cycle; the report's first data beat, taken after its header,
+counts for the next header. Beat 4,095 of a report counts like any other,
+for the header of the next frame.
+
+It follows that:
+
+- the first header after a core reset reads 0;
+- the header of frame n reports the data beats of frame n - 1, and a frame
+  whose bins all stay below 65535 sends a next header with 0;
+- a frame stopped in ACQUIRE sends no beat and leaves the flag as it was,
+  so the next header reports the last report that was sent;
+- a chain left out of ``CHAIN_ENABLE`` cannot set the flag, since its beams
+  are reported as zero.
+
+A core reset in the middle of a report clears the flag together with the
+report in progress: the beats taken before the reset are forgotten, the
+beats that were not yet taken are lost, and the first header after the
+release reads 0.
 
 Data beats
 ^^^^^^^^^^
@@ -310,7 +358,7 @@ asserted, so no command word or report beat is taken while the core is in
 reset or in the first cycle of reset. After ``core_rst_n`` rises,
 ``cmd_ready`` and ``rpt_valid`` stay low for at least three ``core_clk``
 cycles. A report in progress is lost with a core reset, and the next report
-starts with a header beat.
+starts with a header beat, whose ``FULL_SCALE`` is 0.
 
 Every reset must be held low for at least 6.2 ns. That covers three edges of
 ``core_clk`` (2.82 ns) and three edges of ``smpN_clk`` (3.41 ns), so both
