@@ -12,7 +12,10 @@ TOP_JSON ?= designs/sbp_top.json
 PART := $(BUILD)/sbp_part
 TOP := $(BUILD)/sbp_top
 STAGE := flow/stage.sh
-OPENROAD := openroad -threads $(NUM_CORES) -no_init -no_splash -exit
+# address space randomization is off for every OpenROAD session: with it on,
+# the legalizer's mirroring pass flipped different cells from one placement
+# from run to run, and every later stage followed
+OPENROAD := setarch -R openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 
 # DFFHQx4 has no scan twin, and the platform resets this list, so it goes on
 # the command line
@@ -26,10 +29,11 @@ shared = flow/load.tcl flow/$(1)/layout.tcl $(memory_views)
 backend = flow/reports.tcl flow/$(1)/backend.tcl
 
 # one database stage, redone only when the content of an input or the command
-# changes (arguments: level, stage, output, inputs, script)
+# changes (arguments: level, stage, output, inputs, script, further
+# environment)
 define openroad_stage
 $(STAGE) $(BUILD)/$(1)/$(2).hash $(BUILD)/$(1)/$(3) $(4) $(5) -- \
-  env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) -log $(BUILD)/$(1)/$(2).log $(5)
+  env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(if $(6),$(6) )$(OPENROAD) -log $(BUILD)/$(1)/$(2).log $(5)
 endef
 
 .PHONY: part-synth part-floorplan part-pdn part-scan part-gpl part-place part-abstract \
@@ -79,13 +83,41 @@ part-abstract: part-place
 # top
 top_orfs := $(CURDIR)/$(TOP)/orfs
 partition_views := $(PART)/sbp_part.lef $(PART)/sbp_part_ss.lib $(PART)/sbp_part_tt.lib $(PART)/sbp_part_ff.lib
-top-synth:
+
+# release 1.0's RTL, which the top is laid out from before the functional
+# ECO: the committed change reversed on a copy of rtl/. A missing patch or
+# one that does not reverse cleanly stops the build
+ECO_PATCH := eco/full_scale.patch
+BASE_RTL := $(BUILD)/base_rtl
+BASE_JSON := $(BASE_RTL)/sbp_top.json
+base_rtl_files = $(addprefix $(BASE_RTL)/,$(call rtl_files,$(TOP_JSON)))
+.PHONY: base-rtl top-eco-synth
+base-rtl:
+	$(STAGE) $(BUILD)/base_rtl.hash $(BASE_JSON) \
+	  $(ECO_PATCH) $(TOP_JSON) $(call rtl_files,$(TOP_JSON)) -- \
+	  bash -c "rm -rf $(BASE_RTL) && mkdir -p $(BASE_RTL) && cp -r rtl $(BASE_RTL)/rtl && \
+	    patch --reverse --forward --strip=1 --no-backup-if-mismatch --reject-file=- \
+	      --directory=$(BASE_RTL) --input=$(CURDIR)/$(ECO_PATCH) && \
+	    jq '.files |= map(\"$(BASE_RTL)/\" + .)' $(TOP_JSON) > $(BASE_JSON)"
+
+top-synth: base-rtl
 	$(STAGE) $(TOP)/1_synth.hash $(TOP)/1_synth.v \
-	  $(TOP_JSON) $(call rtl_files,$(TOP_JSON)) flow/sbp_top/config.mk -- \
-	  bash -c "$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sbp_top/config.mk DESIGN_JSON=$(abspath $(TOP_JSON)) \
+	  $(BASE_JSON) $(base_rtl_files) flow/sbp_top/config.mk -- \
+	  bash -c "$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sbp_top/config.mk DESIGN_JSON=$(abspath $(BASE_JSON)) \
 	    WORK_HOME=$(top_orfs) clean_synth do-yosys-canonicalize do-yosys && \
 	    cp $(top_orfs)/results/asap7/sbp_top/base/1_2_yosys.v $(TOP)/1_synth.v && \
 	    cp $(top_orfs)/reports/asap7/sbp_top/base/synth_stat.txt $(TOP)/synth_stat.txt"
+
+# release 1.1's RTL synthesized the same way, never laid out: the reference
+# that the sign-off's equivalence compares the ECO's layout with
+top_eco_orfs := $(CURDIR)/$(TOP)/eco_orfs
+top-eco-synth:
+	$(STAGE) $(TOP)/eco_synth.hash $(TOP)/eco_synth.v \
+	  $(TOP_JSON) $(call rtl_files,$(TOP_JSON)) flow/sbp_top/config.mk -- \
+	  bash -c "$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sbp_top/config.mk DESIGN_JSON=$(abspath $(TOP_JSON)) \
+	    WORK_HOME=$(top_eco_orfs) clean_synth do-yosys-canonicalize do-yosys && \
+	    cp $(top_eco_orfs)/results/asap7/sbp_top/base/1_2_yosys.v $(TOP)/eco_synth.v && \
+	    cp $(top_eco_orfs)/reports/asap7/sbp_top/base/synth_stat.txt $(TOP)/eco_synth_stat.txt"
 
 top-floorplan: top-synth part-views memory-views
 	$(call openroad_stage,sbp_top,2_floorplan,2_floorplan.odb,$(TOP)/1_synth.v $(partition_views) $(call shared,sbp_top),flow/sbp_top/floorplan.tcl)
@@ -151,7 +183,8 @@ memory-views:
 # partition clock tree, routing and views
 .PHONY: part-cts part-route part-final part-views
 part-cts: part-place
-	$(call openroad_stage,sbp_part,7_cts,7_cts.odb,$(PART)/6_place.odb $(call shared,sbp_part) $(call constraints,sbp_part) $(call backend,sbp_part) flow/scan_order.tcl,flow/sbp_part/cts.tcl)
+	$(call openroad_stage,sbp_part,7_cts_legal,7_cts_legal.odb,$(PART)/6_place.odb $(call shared,sbp_part) $(call constraints,sbp_part) $(call backend,sbp_part) flow/scan_order.tcl,flow/sbp_part/cts.tcl)
+	$(call openroad_stage,sbp_part,7_cts,7_cts.odb,$(PART)/7_cts_legal.odb $(call shared,sbp_part) $(call constraints,sbp_part) $(call backend,sbp_part),flow/mirror.tcl)
 
 part-route: part-cts
 	$(call openroad_stage,sbp_part,8_route,8_route.odb,$(PART)/7_cts.odb $(call shared,sbp_part) $(call constraints,sbp_part) $(call backend,sbp_part),flow/route.tcl)
@@ -188,17 +221,25 @@ part-views: part-route
 partition_clocks := $(PART)/sbp_part_ss.clock $(PART)/sbp_part_ff.clock
 .PHONY: top-cts top-route top-final top-views
 top-cts: top-place
-	$(call openroad_stage,sbp_top,7_cts,7_cts.odb,$(TOP)/6_place.odb $(partition_views) $(partition_clocks) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top) flow/scan_order.tcl,flow/sbp_top/cts.tcl)
+	$(call openroad_stage,sbp_top,7_cts_legal,7_cts_legal.odb,$(TOP)/6_place.odb $(partition_views) $(partition_clocks) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top) flow/scan_order.tcl,flow/sbp_top/cts.tcl)
+	$(call openroad_stage,sbp_top,7_cts,7_cts.odb,$(TOP)/7_cts_legal.odb $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/mirror.tcl)
 
 top-route: top-cts
 	$(call openroad_stage,sbp_top,8_route,8_route.odb,$(TOP)/7_cts.odb $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/route.tcl)
 	$(call openroad_stage,sbp_top,9_finish,9_finish.odb,$(TOP)/8_route.odb $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/finish.tcl)
-	$(call openroad_stage,sbp_top,9_eco,final.odb,$(TOP)/9_finish.odb $(TOP)/9_finish.spef $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/eco.tcl)
+	$(call openroad_stage,sbp_top,9_eco,9_eco.odb,$(TOP)/9_finish.odb $(TOP)/9_finish.spef $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/eco.tcl,ECO_OUTPUT=9_eco)
 
-top-final: top-route part-final
+# functional ECO on the routed base (the full-scale flag of the report
+# header), then threshold-voltage swaps on its extracted wires
+.PHONY: top-eco
+top-eco: top-route
+	$(call openroad_stage,sbp_top,10_full_scale,10_full_scale.odb,$(TOP)/9_eco.odb $(TOP)/9_eco.spef $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/sbp_top/full_scale.tcl)
+	$(call openroad_stage,sbp_top,10_eco,final.odb,$(TOP)/10_full_scale.odb $(TOP)/10_full_scale.spef $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/eco.tcl,ECO_INPUT=10_full_scale ECO_REPORTS=10_eco)
+
+top-final: top-eco part-final
 	$(call stream_stage,sbp_top,$(abspath $(PART)/sbp_part.lef),$(abspath $(PART)/final.gds))
 
-top-views: top-route
+top-views: top-eco
 	$(call view_stage,sbp_top,ss,final,$(TOP),10_views)
 	$(call view_stage,sbp_top,tt,final,$(TOP),10_views)
 	$(call view_stage,sbp_top,ff,final,$(TOP),10_views)
@@ -218,25 +259,25 @@ handoff-lef: part-views top-views
 	$(call handoff_copy,LEVEL.lef)
 handoff-lib: part-views top-views
 	$(call handoff_copy,LEVEL_ss.lib LEVEL_tt.lib LEVEL_ff.lib)
-handoff-netlist: part-route top-route
+handoff-netlist: part-route top-eco
 	$(call handoff_copy,final.v)
 # the kit has one set of RC rules, so one extraction of the final database
 # serves every corner; it is written under each corner's name, one file a
 # corner for a timer's setup
-handoff-spef: part-route top-route
+handoff-spef: part-route top-eco
 	$(foreach level,$(levels),mkdir -p $(HANDOFF)/$(level) && \
 	  env LEVEL=$(level) BUILD_DIR=$(BUILD)/$(level) CORNERS=ss HANDOFF_SPEF=$(abspath $(HANDOFF))/$(level)/$(level)_ss.spef \
 	    $(OPENROAD) -log $(HANDOFF)/$(level)/$(level)_spef.log flow/handoff_spef.tcl && \
 	  cp $(HANDOFF)/$(level)/$(level)_ss.spef $(HANDOFF)/$(level)/$(level)_tt.spef && \
 	  cp $(HANDOFF)/$(level)/$(level)_ss.spef $(HANDOFF)/$(level)/$(level)_ff.spef && ) true
-handoff-sdc: part-route top-route
+handoff-sdc: part-route top-eco
 	$(call handoff_copy,final.sdc)
 	$(foreach level,$(levels),cp flow/$(level).sdc $(HANDOFF)/$(level)/ && ) cp flow/sbp_common.sdc $(HANDOFF)/
 	$(foreach level,$(levels),$(foreach mode,func shift,\
 	  env LEVEL=$(level) BUILD_DIR=$(BUILD)/$(level) CORNERS=ss SIGNOFF_MODE=$(mode) \
 	    HANDOFF_SDC=$(abspath $(HANDOFF))/$(level)/$(level)_$(mode).sdc \
 	    $(OPENROAD) -log $(HANDOFF)/$(level)/$(level)_$(mode)_sdc.log flow/handoff_sdc.tcl && )) true
-handoff-odb: part-route top-route
+handoff-odb: part-route top-eco
 	$(call handoff_copy,final.odb)
 views: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc handoff-odb
 
@@ -277,7 +318,7 @@ SIGNOFF_PART_THREADS ?= 4
 .PHONY: signoff-part signoff-top
 signoff-part: part-final part-views
 	signoff run signoff/sbp_part.toml -j $(SIGNOFF_PART_THREADS) --record 2>&1 | tee $(BUILD)/signoff_part.log || true
-signoff-top: views
+signoff-top: views top-eco-synth
 	signoff run signoff/sbp_top.toml -j $(NUM_CORES) --record 2>&1 | tee $(BUILD)/signoff_top.log || true
 signoff: signoff-part signoff-top
 	status=0; \

@@ -6,20 +6,30 @@
 # fast corner a slower one where the slow corner's setup allows it. Timing is
 # read on the extracted wires, at both corners, in the flow mode, whose
 # paths are those of func and shift together.
-set input_db $::env(BUILD_DIR)/9_finish.odb
+# the top runs it twice, on the base's filled database and after the
+# functional ECO, so the stage names can be given
+set eco_input 9_finish
+set eco_output final
+set eco_reports 9_eco
+foreach {variable name} {eco_input ECO_INPUT eco_output ECO_OUTPUT eco_reports ECO_REPORTS} {
+  if {[info exists ::env($name)]} {
+    set $variable $::env($name)
+  }
+}
+set input_db $::env(BUILD_DIR)/$eco_input.odb
 source flow/load.tcl
 source flow/reports.tcl
 source flow/$level/backend.tcl
 set ::clock_tree_built 1
 read_constraints
-set reports $build/9_eco
+set reports $build/$eco_reports
 file mkdir $reports
 
 # the finish stage's extraction: a swap moves no wire, so it holds for the
 # final layout too, and no extraction runs in this session, since it would
 # reorder the wires before they are written
 foreach corner $corners {
-  read_spef -corner $corner $build/9_finish.spef
+  read_spef -corner $corner $build/$eco_input.spef
 }
 write_stage_reports $reports/before
 
@@ -173,11 +183,11 @@ foreach {side target guard_side guard} [list max $eco_setup_target min $eco_hold
 }
 puts "eco: $total swaps in all"
 
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-write_sdc -no_timestamp $build/final.sdc
-file copy -force $build/9_finish.spef $build/final.spef
+write_db $build/$eco_output.odb
+write_def $build/$eco_output.def
+write_verilog $build/$eco_output.v
+write_sdc -no_timestamp $build/$eco_output.sdc
+file copy -force $build/$eco_input.spef $build/$eco_output.spef
 write_stage_reports $reports
 set file [open $reports/summary.rpt a]
 puts $file "eco swaps $total"

@@ -212,10 +212,6 @@ detailed_placement {*}$placement_options
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement {*}$placement_options
-optimize_mirroring
 global_connect
 check_placement -verbose
-
-estimate_parasitics -placement
-write_stage_reports $reports
-write_db $build/7_cts.odb
+write_db $build/7_cts_legal.odb

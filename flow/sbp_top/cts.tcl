@@ -176,7 +176,11 @@ proc split_leaf {net} {
   set copy [odb::dbInst_create $block [$buffer getMaster] ${name}_$index]
   $copy setLocation [expr {int($x)}] [expr {int($y)}]
   $copy setPlacementStatus PLACED
-  set copy_net [odb::dbNet_create $block net_${name}_$index]
+  # the prefix goes after the last hierarchy separator, since a net named
+  # net_u_spine/... is not found again in the flow's parasitics (STA-1650)
+  set separator [string last / $name]
+  set net_name [string range $name 0 $separator]net_[string range $name [expr {$separator + 1}] end]_$index
+  set copy_net [odb::dbNet_create $block $net_name]
   $copy_net setSigType CLOCK
   [$copy findITerm A] connect [[$buffer findITerm A] getNet]
   [$copy findITerm Y] connect $copy_net
@@ -471,10 +475,6 @@ detailed_placement {*}$placement_options
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 detailed_placement {*}$placement_options
-optimize_mirroring
 global_connect
 check_placement -verbose
-
-estimate_parasitics -placement
-write_stage_reports $reports
-write_db $build/7_cts.odb
+write_db $build/7_cts_legal.odb
