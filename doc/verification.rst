@@ -19,9 +19,11 @@ every chain in every cycle, with idle words (zero) where the case has
 none. Command words are sent in order, with random idle cycles between them
 when the run asks for gaps. In those runs ``cmd_valid`` is also withdrawn
 for a cycle, now and then, from a word that waits while ``cmd_ready`` is
-low. ``rpt_ready`` is held high unless the run asks for back-pressure. It
-is then drawn afresh after runs of random length, low in a given share of
-the draws, so that long stalls fill the report buffer. ``scan_en`` and ``scan_in`` are 0.
+low. ``rpt_ready`` is held high unless the run asks for back-pressure or
+holds. With back-pressure it is drawn afresh after runs of random length,
+low in a given share of the draws, so that long stalls fill the report
+buffer. Holds are described under Full-scale flag. ``scan_en`` and
+``scan_in`` are 0.
 
 All resets are asserted from time zero and released together after 20 ns.
 
@@ -36,6 +38,7 @@ plusarg                meaning                                           default
 ``+stall=N``           longest run of cycles between two draws of        1
                        ``rpt_ready``
 ``+gaps=N``            most idle cycles between two command words        0
+``+hold=N``            cycles of ``rpt_ready`` low on each held beat     0
 ``+figures``           prints the figures of the first report
 ``+period_ns=T``       ``core_clk`` period in ns                         0.941
 =====================  ================================================  ==========
@@ -52,8 +55,9 @@ check                                         rule
 report data                                   every beat taken equals the next beat of the case,
                                               except the LANES field of a header
 unexpected beat                               no beat is taken that the case does not expect
-header                                        TAG is 0xD5, bits 11:10 are 0, LANES is 1 to 3
-                                              and the same in every header
+header                                        TAG is 0xD5, bit 11 is 0, bit 10 (FULL_SCALE)
+                                              follows the beats taken, LANES is 1 to 3 and the
+                                              same in every header
 last beat                                     ``rpt_last`` is high on beat 4,096 after the header
                                               and on no other beat
 held beat                                     ``rpt_valid``, ``rpt_data`` and ``rpt_last`` do not
@@ -93,6 +97,53 @@ early, a beat that changes while held, ``rpt_last`` one beat early, a wrong
 TAG, a report too many, a report that never starts, an unknown
 ``cmd_ready``), on case files one entry short or long, and on a case whose
 sample clocks run at 2,100 ps with resets of 6,200 ps.
+
+Full-scale flag
+^^^^^^^^^^^^^^^
+
+The testbench keeps its own flag by the rule of the interface manual
+(Report stream, Full-scale flag), from the beats taken at the port. A data
+beat taken with a bin at 65535 sets it, and a header beat taken or a core
+reset clears it. Bit 10 of every header taken must equal that flag. Bit 10
+is also compared with the case, so the model and the RTL are each held to
+the rule. The log gives the number of headers that carry each value.
+
+With ``+hold=N`` the testbench holds ``rpt_ready`` low for N cycles in
+which the beat is offered, on three beats of every second report of the
+run (the second, the fourth and so on): the header, the first data beat
+with a bin at 65535 and data beat 4,094. A held header waits with data
+beat 0 in the packer's skid register, and a held beat 4,094 with beat
+4,095 there. These are the two states in which the packer must tell a
+header from a data beat. A held beat at 65535 must count only when it is
+taken.
+
+======================================  ============  ==================================================
+case                                    run           what the headers show
+======================================  ============  ==================================================
+a report reaching 65535 and one below   full_scale    The report at ``MAGNITUDE_SHIFT`` 3 sets the
+                                                      flag, and the weak report at shift 0 after it
+                                                      leaves 0 in the next header. Three more reports
+                                                      reach 65535 in one field only: bits 31:16, bits
+                                                      47:32, and bits 63:48 of data beat 0 alone.
+65535 only in data beat 4,095           full_scale    The report reaches 65535 in bits 15:0 of data
+                                                      beat 4,095 alone, and the next header reads 1.
+clear by the reporting header           full_scale    A header with FULL_SCALE 1 is followed by a
+                                                      report below 65535, twice, and the next header
+                                                      reads 0. The first of those headers carries
+                                                      DROPS at 0xFFFF (markers in IDLE), which must
+                                                      not count as a bin at 65535.
+core reset alone in mid-report          reset_core    Data beats 128 and 334 are taken at 65535, a
+                                                      core reset follows in READOUT with no header
+                                                      between, and the first header after the
+                                                      release reads 0.
+``rpt_ready`` low on a beat at 65535    full_scale    ``+hold=200`` holds the first beat at 65535 of
+                                                      three reports for 200 cycles, and the next
+                                                      header of each reads 1.
+======================================  ============  ==================================================
+
+The ``full_scale`` case has nine reports, whose headers read 0, 0, 1, 0,
+1, 1, 1, 1 and 0. The checks of the flag were seen to fail on mutants of
+the new logic (Results, Full-scale mutants).
 
 Frame cycles
 ------------
@@ -303,7 +354,13 @@ run                 what it checks                                              
 ``full_scale``      clipped phasors in Doppler bins 1, 3, 5 and 7 at            DR-3
                     magnitude shifts 4 and 3, and clutter steps from a
                     background of -29,952 to a full-scale CIR and back, whose
-                    residues must saturate
+                    residues must saturate. Then seven frames at magnitude
+                    shift 0 for FULL_SCALE (one weak frame below 65535,
+                    tones that reach it in one bin position or one data
+                    beat, among them data beat 4,095 alone, and two weak
+                    frames that show the clear), after markers in IDLE that
+                    saturate DROPS in a header that clears the flag, with
+                    ``rpt_ready`` held on the beats of the flag
 ``commands``        garbage words, truncated, over-long, corrupted and          DR-6
                     out-of-range packets and bad headers, START in ACQUIRE
                     and READOUT, STOP and CLEAR in IDLE, a staged write, and
@@ -319,11 +376,13 @@ run                 what it checks                                              
                     and 16 bursts a chain in IDLE
 ``backpressure``    the ``continuous`` case with ``rpt_ready`` low in 60% of
                     the cycles, in runs of up to 32 cycles
-``reset_core``      core resets in READOUT with a beat held on the port, in     DR-5, DR-8
-                    ACQUIRE at a sample word inside a packet, in IDLE and in
-                    ACQUIRE between bursts, with a command word, a report
-                    acceptance or a marker in the first cycle after each
-                    release, then a frame from the reset state
+``reset_core``      core resets in READOUT with a beat held on the port, after  DR-5, DR-8
+                    two data beats at 65535 were taken, in ACQUIRE at a
+                    sample word inside a packet, in IDLE and in ACQUIRE
+                    between bursts, with a command word, a report acceptance
+                    or a marker in the first cycle after each release, then
+                    a frame from the reset state whose header has
+                    FULL_SCALE 0
 ``reset_sample``    one frame in which eight sample-side resets, two on every   DR-5
                     chain at eight offsets of the sample clock, each drop a
                     burst, the first part way through its load, with a
@@ -354,12 +413,12 @@ The plusargs of the runs, in this order, are:
   +test=workload +case=tests/cases/workload +figures
   +test=window_edges +case=tests/cases/window_edges +seed=2
   +test=window_lanes +case=tests/cases/window_lanes +seed=3
-  +test=full_scale +case=tests/cases/full_scale +seed=4
+  +test=full_scale +case=tests/cases/full_scale +seed=4 +hold=200
   +test=commands +case=tests/cases/commands +gaps=3 +seed=5
   +test=quiet_chain +case=tests/cases/quiet_chain +seed=6
   +test=continuous +case=tests/cases/continuous +seed=7
   +test=backpressure +case=tests/cases/continuous +backpressure=60 +stall=32 +seed=8
-  +test=reset_core +case=tests/cases/reset_core +seed=9
+  +test=reset_core +case=tests/cases/reset_core +seed=9 +hold=200
   +test=reset_sample +case=tests/cases/reset_sample +seed=10
   +test=reset_all +case=tests/cases/reset_all +seed=11
   +test=reload +case=tests/cases/reload +seed=12
@@ -391,9 +450,15 @@ bench                      unit and main stimulus
                            a marker seven words before a sample-side reset
 ``sbp_doppler_lane_tb``    Doppler lane against a golden model that is itself
                            held against a floating-point DFT
-``sbp_spine_tb``           spine with partition stubs, read order, report beats
-                           and credit
+``sbp_spine_tb``           spine with partition stubs, read order, report beats,
+                           FULL_SCALE and credit
 =========================  ======================================================
+
+The spine bench keeps its own full-scale flag from the beats taken, as the
+top-level testbench does, and compares every header with bit 11 at 0 and
+bit 10 at that flag. Its reports clip at 65535 at magnitude shifts 3 and 0,
+so two of its nine headers carry the flag at every lane count, and the
+bench fails unless it sees both values.
 
 The FIFO bench makes the checks that the ports of ``sbp_top`` cannot make
 under the interface's clock rates and reset rules. It resets either side
@@ -417,25 +482,27 @@ slow samples   941 ps        2,000 ps      a reader that often finds the FIFO em
 Results
 -------
 
-The twelve runs were made through the sign-off bench check of ``sbp_part``
-on the RTL with one Doppler lane and its assertions enabled. All passed, in
-10.6 s of simulation together.
+The figures below come from the sign-off's bench check of ``sbp_top`` at
+commit 89904ac (``signoff run signoff/sbp_top.toml --only design,bench -j 4
+--out build/signoff/vm_bench``), on the RTL with one Doppler lane and its
+assertions enabled. All twelve runs passed, in 11.7 s of simulation
+together, and the bench check took 25 s.
 
 ==================  =======  =======  ===========  =========
 run                 reports  beats    core cycles  wall time
 ==================  =======  =======  ===========  =========
-``workload``        1        4,097    22,227       0.44 s
-``window_edges``    2        8,194    44,676       0.92 s
-``window_lanes``    4        16,388   87,012       1.75 s
-``full_scale``      2        8,194    43,443       0.87 s
-``commands``        2        8,194    43,865       0.88 s
-``quiet_chain``     1        4,097    29,491       0.60 s
-``continuous``      2        8,194    50,535       1.08 s
-``backpressure``    2        8,194    67,660       1.36 s
-``reset_core``      1        4,597    36,022       0.73 s
-``reset_sample``    1        4,097    41,923       0.70 s
-``reset_all``       1        4,397    37,180       0.81 s
-``reload``          1        4,097    22,829       0.50 s
+``workload``        1        4,097    22,227       0.38 s
+``window_edges``    2        8,194    44,676       0.75 s
+``window_lanes``    4        16,388   87,012       1.50 s
+``full_scale``      9        36,873   216,643      3.73 s
+``commands``        2        8,194    43,865       0.76 s
+``quiet_chain``     1        4,097    29,491       0.52 s
+``continuous``      2        8,194    50,535       0.86 s
+``backpressure``    2        8,194    67,660       1.15 s
+``reset_core``      1        4,597    36,363       0.63 s
+``reset_sample``    1        4,097    41,923       0.42 s
+``reset_all``       1        4,397    37,180       0.68 s
+``reload``          1        4,097    22,829       0.39 s
 ==================  =======  =======  ===========  =========
 
 The ``workload`` run gives ``frame_cycles`` 16,436 with one lane, against
@@ -447,8 +514,10 @@ the ``reset_sample`` and ``reload`` cases. On a scratch copy of the RTL in
 which the command decoder's count of words to examine again has no reset,
 it fails with ``cmd_ready`` unknown at every checked edge.
 
-``scripts/unit_benches.sh`` passes, with 15 runs of the seven benches in
-55 s.
+``scripts/unit_benches.sh`` passes with the spine bench's check of
+FULL_SCALE, with 15 runs of the seven benches in 52 s. Before that check
+the spine bench failed for one, two and three lanes, on the headers that
+carry the flag.
 
 The mutants check of the sign-off passed with its default draw and with
 ``--seed 2``. The ``--seed 2`` draws of both levels were run again at
@@ -517,11 +586,63 @@ The first is a DROPS field of 2 against 1. A scratch copy of the RTL with
 the same two changes, in all four partitions, fails the ``reload`` run in
 the same way for seeds 1 to 8, and the unchanged RTL passes them.
 
+Full-scale mutants
+^^^^^^^^^^^^^^^^^^
+
+``scripts/full_scale_mutants.sh`` applies 69 mutants to the full-scale
+logic of ``sbp_report_packer``, each a text replacement from a table in
+the script. It builds the top-level testbench as the sign-off does, once
+for each mutant on a copy of ``rtl/`` and once on an unmutated copy, four
+at a time, and runs ``full_scale`` and then ``reset_core`` with their
+plusargs from the design file. A mutant is caught by the first run that fails. The script
+exits non-zero when the unmutated copy fails, a build fails or a mutant
+survives. It was run once at commit 89904ac, in 370 s with four jobs. The
+unmutated copy passed, and 68 of the 69 mutants were caught.
+
+==============================================  =======  ======  ===================================
+mutants                                         count    caught  caught by
+==============================================  =======  ======  ===================================
+header bit tied, inverted, bit 11 set           4        4       ``full_scale``
+flag register stuck, reset value and condition  5        5       ``full_scale``, and ``reset_core``
+                                                                 for the reset removed
+clear and set conditions and their priority     10       10      ``full_scale``
+header detection (count, skid, last beat)       21       21      ``full_scale``
+bin detection (each field and their ``||``)     22       22      ``full_scale``
+take (``rpt_valid_q && rpt_ready``)             7        6       ``full_scale``
+==============================================  =======  ======  ===================================
+
+The survivor is a miss. It stays in the script's table, so the script
+keeps failing on it:
+
+============================================  ==================================================  ========
+survivor                                      why no run catches it                               status
+============================================  ==================================================  ========
+mutant 68, ``output_taken = rpt_valid_q``     it counts a data beat when it is offered rather     survives
+                                              than when it is taken. A beat held at 65535 is
+                                              either taken later, and no header is formed while
+                                              a data beat is untaken, or lost with a core reset,
+                                              which clears the flag. A held header clears the
+                                              flag while offered, and no data beat is taken
+                                              while it waits. So no header changes
+============================================  ==================================================  ========
+
+The argument is by reasoning and has not been proved. A scratch copy of
+the RTL with the same change also passes the spine unit bench with two
+lanes.
+
+A table line whose text does not occur in the packer stops the script
+before any build. With ``&`` for ``&&`` in the line of mutant 2 of a
+two-line table it failed as below, with exit status 2::
+
+  ERROR mutant 2 (taken stuck at 0): the text occurs 0 times in rtl/sbp_report_packer.sv: 'assign output_taken = rpt_valid_q & rpt_ready'
+  full_scale_mutants: ERROR the mutant table does not match rtl/sbp_report_packer.sv
+
 Misses
 ------
 
-No run fails on the RTL. Three mutants of the sample FIFO survive the
-``--seed 2`` draw, because under the clock rates and reset rules of the
+No run fails on the RTL. One mutant of the full-scale logic survives, as
+given under Full-scale mutants. Three mutants of the sample FIFO survive
+the ``--seed 2`` draw, because under the clock rates and reset rules of the
 interface manual they change nothing at the ports of ``sbp_top``:
 
 - bit 0 of the read pointer synchronizer of ``u_part2`` stuck at 0, which
