@@ -108,7 +108,8 @@ dict set anchors scan_enable [pin_net $port_register SE]
 
 # the patch
 # cell name, master, then pin and net pairs; a net is an anchor above or a
-# new net of the patch
+# new net of the patch, whose name ends in _net, since a netlist keeps cells
+# and nets in one name space
 set flag_register "full_scale_q\$_SDFFE_PP0P_"
 set patch {}
 proc cell {name master args} {
@@ -168,9 +169,9 @@ proc patch_net {name} {
     return [dict get $anchors $name]
   }
   if {![dict exists $new_nets $name]} {
-    set net [odb::dbNet_create $block $packer/full_scale_$name]
+    set net [odb::dbNet_create $block $packer/full_scale_${name}_net]
     if {$net eq "NULL"} {
-      error "full scale: net $packer/full_scale_$name exists"
+      error "full scale: net $packer/full_scale_${name}_net exists"
     }
     dict set new_nets $name $net
   }
@@ -491,11 +492,31 @@ dict for {name net} $touched_nets {
   incr rerouted
 }
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log -verbose 1
+
+# detailed route
+# the base was routed before its fill, and the router reads violations at
+# the fill that no routing mends, so the fill is lifted for the route and
+# put back after it with its names, masters and places
+set lifted_fill {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend lifted_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+  }
+}
+detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
+  -droute_end_iter 32 -drc_report_iter_step 1 -verbose 1
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 
 # fill and supplies
+foreach entry $lifted_fill {
+  lassign $entry name master x y orient
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
 filler_placement -prefix FULL_SCALE_FILLER_ $fill_cells
 global_connect
 check_placement -verbose
