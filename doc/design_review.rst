@@ -169,3 +169,66 @@ Second reading
        completes all four beams.
      - bench runs ``quiet_chain`` and ``reset_sample`` (first burst dropped
        part way through its load), window unit bench
+
+Release 1.1 plan
+----------------
+
+The plan for release 1.1 (header bit 10 becomes ``FULL_SCALE``, added by a
+functional ECO on the routed top of release 1.0) was read in the same way
+before its RTL and scripts were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - No database is committed, so the release run lays out release 1.0's
+       design again. The flow did not repeat (runs 21 and 22), so the ECO's
+       start is not run 22's layout, and both levels' views are new files.
+     - medium
+     - The documents say so. The ECO starts from the run's own base
+       (``9_eco.odb`` of the top), and its figures are compared with run 22.
+     - release record (``runs/records/10_release_1_1.rst``), base against
+       run 22
+   * - E-2
+     - A base rebuilt from an older commit read from git history fails in a
+       shallow clone, and the RTL freeze commit predates the released flow
+       scripts, so a base built from it is not the released design.
+     - high
+     - Release 1.0's RTL is rebuilt from committed content:
+       ``eco/full_scale.patch`` reversed on a copy of ``rtl/``, stopping on
+       a missing or non-applying patch. The base is laid out by the current
+       flow.
+     - CI from a shallow clone builds the base's synthesis (``make ci``)
+   * - E-3
+     - The nearest clock leaf to the new register is a gated leaf of the
+       packer's output registers. On it, a 65535 in beat 4,095 of a report
+       never sets the flag, equivalence fails, and a register whose input
+       holds ``rpt_ready`` falls outside the port registers' clock window.
+     - high
+     - The register hangs on the ungated leaf that clocks ``rpt_valid_q``
+       and the skid register's valid bit, found by query.
+     - bench run ``full_scale`` (65535 in beat 4,095 only); the sign-off's
+       timing of the report ports
+   * - E-4
+     - The rule "no STA-1650 in any log" contradicts a base built with the
+       released tree stage, which names one net with slashes.
+     - medium
+     - The tree stage's naming is fixed in this release's flow, which lays
+       out the base.
+     - the release run's logs hold no STA-1650
+   * - E-5
+     - The patch removes start cells (fill, and any logic or constant that
+       it replaces), which the frozen placement check counts, and with the
+       clock tree not kept nothing checks what the ECO adds to it. A timing
+       repair after fill has no free site.
+     - medium
+     - The clock tree is kept with the new sink excepted, each removed cell
+       kind is listed with its reason, and repair comes before detailed
+       placement, with only same-footprint swaps after routing.
+     - the sign-off's frozen check passes with each exception listed

@@ -18,52 +18,62 @@ inputs or its command line changes. Each stage keeps a hash of its inputs
 beside its database, so that a build folder restored from a cache with new
 dates is not rebuilt.
 
-=====================  ====================  ==============================================
-target                 database              work
-=====================  ====================  ==============================================
-``part-synth``         ``1_synth.v``         ORFS synthesis, hierarchy kept
-``part-floorplan``     ``2_floorplan.odb``   outline, memories, pins, taps
-``part-pdn``           ``3_pdn.odb``         power grid
-``part-scan``          ``4_scan.odb``        scan flop swap
-``part-gpl``           ``5_gpl.odb``         global placement, chain stitching, stage checks
-``part-place``         ``6_place.odb``       electrical and setup repair, legal placement
-``part-abstract``      ``place_views/``      early views from placement, not read by the top
-``memory-views``       ``../views/*.lib``    memory timing views
-``part-cts``           ``7_cts.odb``         clock trees, timing repair
-``part-route``         ``8_route.odb``,      global and detailed route, then fill,
-                       ``final.odb``         netlist, constraints and parasitics
-``part-final``         ``final.gds``         layout stream
-``part-views``         ``sbp_part.lef``,     abstract LEF and one Liberty view a corner,
-                       ``sbp_part_*.lib``    from the routed layout
-``top-synth``          ``1_synth.v``         ORFS synthesis, ``sbp_part`` as a black box
-``top-floorplan``      ``2_floorplan.odb``   outline, partitions, pins, taps
-``top-pdn``            ``3_pdn.odb``         power grid
-``top-scan``           ``4_scan.odb``        scan flop swap in the spine
-``top-gpl``            ``5_gpl.odb``         global placement, chain stitching, stage checks
-``top-place``          ``6_place.odb``       repair, legal placement, sample port buffers
-                                             fixed in the edge channels
-``top-cts``            ``7_cts.odb``         trunk, spine tree, leaf repair, timing repair
-``top-route``          ``8_route.odb``,      as for the partition
-                       ``final.odb``
-``top-final``          ``final.gds``         layout stream with the partition's layout
-``top-views``          ``sbp_top.lef``,      views of the top
+=====================  ========================  ==============================================
+target                 database                  work
+=====================  ========================  ==============================================
+``part-synth``         ``1_synth.v``             ORFS synthesis, hierarchy kept
+``part-floorplan``     ``2_floorplan.odb``       outline, memories, pins, taps
+``part-pdn``           ``3_pdn.odb``             power grid
+``part-scan``          ``4_scan.odb``            scan flop swap
+``part-gpl``           ``5_gpl.odb``             global placement, chain stitching, stage checks
+``part-place``         ``6_place.odb``           electrical and setup repair, legal placement
+``part-abstract``      ``place_views/``          early views from placement, not read by the top
+``memory-views``       ``../views/*.lib``        memory timing views
+``part-cts``           ``7_cts_legal.odb``,      clock trees, timing repair, legal placement;
+                       ``7_cts.odb``             then cell mirroring in a session of its own
+``part-route``         ``8_route.odb``,          global and detailed route, then fill,
+                       ``final.odb``             netlist, constraints and parasitics
+``part-final``         ``final.gds``             layout stream
+``part-views``         ``sbp_part.lef``,         abstract LEF and one Liberty view a corner,
+                       ``sbp_part_*.lib``        from the routed layout
+``base-rtl``           ``base_rtl/``             release 1.0's RTL: ``eco/full_scale.patch``
+                                                 reversed on a copy of ``rtl/``
+``top-synth``          ``1_synth.v``             ORFS synthesis of the base RTL, ``sbp_part``
+                                                 as a black box
+``top-eco-synth``      ``eco_synth.v``           the same synthesis of ``rtl/`` (release 1.1),
+                                                 the sign-off's equivalence reference, never
+                                                 laid out
+``top-floorplan``      ``2_floorplan.odb``       outline, partitions, pins, taps
+``top-pdn``            ``3_pdn.odb``             power grid
+``top-scan``           ``4_scan.odb``            scan flop swap in the spine
+``top-gpl``            ``5_gpl.odb``             global placement, chain stitching, stage checks
+``top-place``          ``6_place.odb``           repair, legal placement, sample port buffers
+                                                 fixed in the edge channels
+``top-cts``            ``7_cts_legal.odb``,      trunk, spine tree, leaf repair, timing repair,
+                       ``7_cts.odb``             then mirroring as in the partition
+``top-route``          ``8_route.odb``,          as for the partition; ``9_eco.odb`` is the
+                       ``9_eco.odb``             routed base of release 1.0
+``top-eco``            ``10_full_scale.odb``,    functional ECO of release 1.1 on the routed
+                       ``final.odb``             base, then threshold-voltage swaps
+``top-final``          ``final.gds``             layout stream with the partition's layout
+``top-views``          ``sbp_top.lef``,          views of the top
                        ``sbp_top_*.lib``
-``views``                                    hand-off views of both levels in
-                                             ``build/handoff``
-``signoff-flow``                             both levels to their final layout
-``early``                                    early sign-off of both levels' constraints
-``check-floorplan``                          floorplan and scan check
-``ci``                                       ``part-gpl``, ``check-floorplan``, ``early``
-``signoff``                                  every level, then the sign-off of both
-                                             (``--record``) and the own checks
-``release-check``                            the sign-off with ``--release`` on both
-                                             levels' final layouts, each with its own
-                                             output folder under ``build/release``
-``clock-reports``                            per-instance clock figures of the final
-                                             layouts in both modes at SS, TT and FF
-``images``                                   placement by unit and routed layout of both
-                                             levels
-=====================  ====================  ==============================================
+``views``                                        hand-off views of both levels in
+                                                 ``build/handoff``
+``signoff-flow``                                 both levels to their final layout
+``early``                                        early sign-off of both levels' constraints
+``check-floorplan``                              floorplan and scan check
+``ci``                                           ``part-gpl``, ``check-floorplan``, ``early``
+``signoff``                                      every level, then the sign-off of both
+                                                 (``--record``) and the own checks
+``release-check``                                the sign-off with ``--release`` on both
+                                                 levels' final layouts, each with its own
+                                                 output folder under ``build/release``
+``clock-reports``                                per-instance clock figures of the final
+                                                 layouts in both modes at SS, TT and FF
+``images``                                       placement by unit and routed layout of both
+                                                 levels
+=====================  ========================  ==============================================
 
 The RTL file list of each level is read from its design file
 (``designs/sbp_part.json``, ``designs/sbp_top.json``). ``PART_JSON`` and
@@ -447,6 +457,68 @@ extraction is copied as the final parasitics.
 The finish stage writes its database before it extracts: an extraction in
 the same session reorders the wires in memory, and a layout written after
 it lost via enclosures and corner patches across the die (run 13).
+
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 adds the ``FULL_SCALE`` flag to the report header (interface
+manual, Full-scale flag) as a functional ECO on the routed top of release
+1.0, with every cell of that layout left where it is. No database is kept
+in the repository, so each build lays out the base again: ``base-rtl``
+reverses ``eco/full_scale.patch`` on a copy of ``rtl/``, which gives
+release 1.0's RTL without reading the repository's history, and the top is
+synthesized and laid out from it up to ``9_eco.odb``. A patch that is
+missing or does not reverse stops the build. ``rtl/`` holds release 1.1,
+whose synthesis (``eco_synth.v``) is only the equivalence reference.
+
+``flow/sbp_top/full_scale.tcl`` edits the routed base:
+
+- It finds the packer's registers by their RTL names and the nets that
+  the patch reads: the 64 output data bits, the data beat count, the output
+  and skid valid bits, ``rpt_last``, ``rpt_ready`` after its hold buffers,
+  the synchronized core reset and ``readout_start``. Every flop has only
+  QN, so the patch reads each register inverted.
+- It adds the flag's logic as 40 cells of the kit and one ``SDFHx1``
+  register, named ``full_scale_q`` as the changed RTL's synthesis names it,
+  and feeds header bit 10 into the output and skid registers of that bit
+  through one gate each.
+- The register holds ``rpt_ready`` in its input cone, so it is clocked as
+  a port register, on the ungated leaf that clocks ``rpt_valid_q`` and the
+  skid register's valid bit. The stage fails if that leaf is driven by
+  anything but a clock buffer. The nearer leaves of the packer's data
+  registers are gated and arrive later.
+- The register joins the spine chain whose link passes nearest among the
+  links between flops of that same leaf, so the shift path sees no skew.
+- Each cell takes the free site nearest the mean of the pins that it
+  connects, and the fill there gives way. Hold at the patch's ends below
+  10 ps gets BUFx2 cells ahead of the pin, placed the same way; nothing of
+  the base is under that margin, so ``repair_timing`` is not run.
+- Every base cell is locked for the legalization, which moves no cell. The
+  nets whose pins changed lose their wires and are routed again by an
+  incremental global route and the detailed router. The base was routed
+  before its fill, and the router reads violations at the fill that no
+  routing mends, so the fill is lifted for the detailed route and put back
+  after it with its names, masters and places. New fill closes the gaps.
+- The database is written and then extracted, and ``flow/eco.tcl`` runs
+  again on that extraction, with threshold-voltage swaps only, to write the
+  final database.
+
+The top's sign-off holds the layout to the base under ``[frozen]`` (ports,
+placement, pins, pin order, outline, clock tree), with the fill that gave
+way and the flag's clock sink as its only exceptions, and compares it with
+``eco_synth.v`` (``equiv``) and with the changed RTL (``rtl``).
+
+Repeatability
+-------------
+
+The flow runs every OpenROAD session with address randomization off
+(``setarch -R``), and the tree stage of each level ends with a legalized
+database, whose cell mirroring runs in a session of its own
+(``flow/mirror.tcl``). Run in the session that built and repaired the
+tree, ``optimize_mirroring`` flipped a different few cells of one placement
+from run to run, with randomization on or off, depending on the load on the
+machine; from the written database it flipped the same cells in every run
+(``runs/records/09_repeatability.rst``).
 
 Layout stream and views
 -----------------------
