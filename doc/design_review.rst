@@ -228,7 +228,11 @@ before its RTL and scripts were written.
        clock tree not kept nothing checks what the ECO adds to it. A timing
        repair after fill has no free site.
      - medium
-     - The clock tree is kept with the new sink excepted, each removed cell
-       kind is listed with its reason, and repair comes before detailed
-       placement, with only same-footprint swaps after routing.
+     - The patch removes no cell of the logic: header bit 10 is fed into
+       its two registers through one added gate each, and there is no
+       constant cell on that bit to take out. The fill that gives way is
+       not counted by the placement check, so the ECO's summary lists it.
+       The clock tree is kept with the new sink excepted, and repair comes
+       before detailed placement, with only same-footprint swaps after
+       routing.
      - the sign-off's frozen check passes with each exception listed
