@@ -494,11 +494,16 @@ whose synthesis (``eco_synth.v``) is only the equivalence reference.
   10 ps gets BUFx2 cells ahead of the pin, placed the same way; nothing of
   the base is under that margin, so ``repair_timing`` is not run.
 - Every base cell is locked for the legalization, which moves no cell. The
-  nets whose pins changed lose their wires and are routed again by an
-  incremental global route and the detailed router. The base was routed
-  before its fill, and the router reads violations at the fill that no
-  routing mends, so the fill is lifted for the detailed route and put back
-  after it with its names, masters and places. New fill closes the gaps.
+  nets whose pins changed, and those of the cells within 1.5 um of a new
+  cell, lose their wires and are routed again by an incremental global
+  route and the detailed router: a new cell takes access points that its
+  neighbours' pins used, and a pin left without one under the old wires
+  stops the router (DRT-1231). Should the router still stop so, the named
+  cell's nets lose their wires and the route runs again. A fresh router
+  session also reads some 300 spacing violations at the base's own clock
+  wires next to the rails, which the route stage had ended without, and
+  reroutes those nets too once it may rip up routed nets. New fill closes
+  the gaps.
 - The database is written and then extracted, and ``flow/eco.tcl`` runs
   again on that extraction, with threshold-voltage swaps only, to write the
   final database.

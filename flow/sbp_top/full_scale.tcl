@@ -482,7 +482,40 @@ foreach inst $new_cells {
   }
 }
 dict set touched_nets [[$output_bit findITerm D] getNet] [[$output_bit findITerm D] getNet]
-global_route -start_incremental
+
+# the nets of the cells around the patch lose their wires too: a new cell
+# takes access points that a neighbour's pins used, and a pin left with
+# none under the old wires stops the router (DRT-1231)
+set neighbour_margin [expr {round(1.5 * $dbu)}]
+set patch_areas {}
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  lappend patch_areas [list [expr {[$box xMin] - $neighbour_margin}] [expr {[$box yMin] - $row_height}] \
+                         [expr {[$box xMax] + $neighbour_margin}] [expr {[$box yMax] + $row_height}]]
+}
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [$master isBlock] || [dict exists $patch_cells $inst]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $patch_areas {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched_nets [$net getName]]} {
+        dict set touched_nets [$net getName] $net
+        incr neighbour_nets
+      }
+    }
+    break
+  }
+}
+puts "full scale: $neighbour_nets nets of the patch's neighbours rerouted"
 set rerouted 0
 dict for {name net} $touched_nets {
   set wire [$net getWire]
@@ -494,29 +527,44 @@ dict for {name net} $touched_nets {
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # detailed route
-# the base was routed before its fill, and the router reads violations at
-# the fill that no routing mends, so the fill is lifted for the route and
-# put back after it with its names, masters and places
-set lifted_fill {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lappend lifted_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    odb::dbInst_destroy $inst
+# A fresh router session reads some 300 spacing violations at the base's own
+# clock wires next to the rails, which the route stage ended without, and
+# reroutes those nets too once it may rip up routed nets. A pin that it
+# still finds without an access point loses its cell's wires, and the route
+# is run again.
+set route_attempts 0
+while {[catch {detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
+                 -droute_end_iter 32 -drc_report_iter_step 1 -verbose 1} message]} {
+  incr route_attempts
+  set file [open $build/10_full_scale.log]
+  set text [read $file]
+  close $file
+  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$route_attempts > 2 || [llength $blocked] == 0} {
+    error "full scale: detailed route stopped: $message"
+  }
+  foreach {line pin} $blocked {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "full scale: no cell for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        dict set touched_nets [$net getName] $net
+      }
+    }
+    puts "full scale: $pin had no access point, its cell's nets are routed again"
   }
 }
-detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
-  -droute_end_iter 32 -drc_report_iter_step 1 -verbose 1
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 
 # fill and supplies
-foreach entry $lifted_fill {
-  lassign $entry name master x y orient
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
 filler_placement -prefix FULL_SCALE_FILLER_ $fill_cells
 global_connect
 check_placement -verbose
