@@ -533,12 +533,15 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 # still finds without an access point loses its cell's wires, and the route
 # is run again.
 set route_attempts 0
-while {[catch {detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
-                 -droute_end_iter 32 -drc_report_iter_step 1 -verbose 1} message]} {
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
+                       -droute_end_iter 32 -drc_report_iter_step 1 -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
   incr route_attempts
-  set file [open $build/10_full_scale.log]
-  set text [read $file]
-  close $file
   set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
   if {$route_attempts > 2 || [llength $blocked] == 0} {
     error "full scale: detailed route stopped: $message"
