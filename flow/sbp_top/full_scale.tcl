@@ -530,8 +530,8 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 # A fresh router session reads some 300 spacing violations at the base's own
 # clock wires next to the rails, which the route stage ended without, and
 # reroutes those nets too once it may rip up routed nets. A pin that it
-# still finds without an access point loses its cell's wires, and the route
-# is run again.
+# still finds without an access point loses the wires of its cell and of
+# the cells around it, and the route is run again.
 set route_attempts 0
 while {1} {
   utl::teeStringBegin
@@ -547,21 +547,34 @@ while {1} {
     error "full scale: detailed route stopped: $message"
   }
   foreach {line pin} $blocked {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
+    set blocked_inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$blocked_inst eq "NULL"} {
       error "full scale: no cell for pin $pin"
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
+    set box [$blocked_inst getBBox]
+    set x0 [expr {[$box xMin] - $neighbour_margin}]
+    set x1 [expr {[$box xMax] + $neighbour_margin}]
+    set y0 [expr {[$box yMin] - $row_height}]
+    set y1 [expr {[$box yMax] + $row_height}]
+    set cleared 0
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] <= $x0 || [$other xMin] >= $x1 || [$other yMax] <= $y0 || [$other yMin] >= $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          set wire [$net getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+          }
+          dict set touched_nets [$net getName] $net
         }
-        dict set touched_nets [$net getName] $net
       }
     }
-    puts "full scale: $pin had no access point, its cell's nets are routed again"
+    puts "full scale: $pin had no access point; $cleared nets around its cell are routed again"
   }
 }
 set violations [detailed_route_num_drvs]
