@@ -516,6 +516,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "full scale: $neighbour_nets nets of the patch's neighbours rerouted"
+
+# access points are computed again for every pin, as the route stage does
+# before its global route: without that, a pin of the base 25 um from the
+# patch had none once the router took up its net (DRT-1231), and a second
+# detailed route in the same session stalled at 1,094 violations
+pin_access
 set rerouted 0
 dict for {name net} $touched_nets {
   set wire [$net getWire]
@@ -527,56 +533,11 @@ dict for {name net} $touched_nets {
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # detailed route
-# A fresh router session reads some 300 spacing violations at the base's own
-# clock wires next to the rails, which the route stage ended without, and
-# reroutes those nets too once it may rip up routed nets. A pin that it
-# still finds without an access point loses the wires of its cell and of
-# the cells around it, and the route is run again.
-set route_attempts 0
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
-                       -droute_end_iter 32 -drc_report_iter_step 1 -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  incr route_attempts
-  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$route_attempts > 2 || [llength $blocked] == 0} {
-    error "full scale: detailed route stopped: $message"
-  }
-  foreach {line pin} $blocked {
-    set blocked_inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$blocked_inst eq "NULL"} {
-      error "full scale: no cell for pin $pin"
-    }
-    set box [$blocked_inst getBBox]
-    set x0 [expr {[$box xMin] - $neighbour_margin}]
-    set x1 [expr {[$box xMax] + $neighbour_margin}]
-    set y0 [expr {[$box yMin] - $row_height}]
-    set y1 [expr {[$box yMax] + $row_height}]
-    set cleared 0
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] <= $x0 || [$other xMin] >= $x1 || [$other yMax] <= $y0 || [$other yMin] >= $y1} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          set wire [$net getWire]
-          if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr cleared
-          }
-          dict set touched_nets [$net getName] $net
-        }
-      }
-    }
-    puts "full scale: $pin had no access point; $cleared nets around its cell are routed again"
-  }
-}
+# A fresh router session reads some 300 spacing violations at the base's
+# own clock wires next to the rails, which the route stage had ended
+# without, and reroutes those nets too once it may rip up routed nets.
+detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
+  -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 
