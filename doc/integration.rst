@@ -5,9 +5,31 @@ Integration
 It holds four copies of the partition ``sbp_part``, each fed by one receive
 chain, and the spine ``u_spine`` placed flat between them. The block has
 five clock inputs, five resets, a sample input for each partition, a command
-stream in, a report stream out and 24 scan chains. It was signed off at both
-levels in run 22, release 1.0 (one ``make -j 2 signoff`` on a fresh clone of
-commit 32f14e2), and every figure below is from that run.
+stream in, a report stream out and 24 scan chains. Release 1.1 is signed off
+at both levels in run 25 (a build from a fresh clone, whose stage inputs are
+those of commit 34ec79f), and every figure below is from that run unless it
+names another.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one thing at the ports: header bit 10 of the report
+stream is ``FULL_SCALE`` (interface manual, Full-scale flag), where release
+1.0 sends 0. Bit 11 stays 0, and no port, budget, clock or reset changes.
+
+The change was made as a functional ECO on the routed top of release 1.0,
+with every cell of that layout left in place (physical design manual,
+Functional ECO of release 1.1). No database is kept in the repository, so
+the release build laid out release 1.0's design again and applied the ECO
+to it. Every view of both levels is therefore a new file:
+
+- The partition was rebuilt from the same inputs as in run 22, and its
+  sign-off figures equal run 22's to the last digit. Its LEF and Liberty
+  views are the same bytes as those of a second build of the same commit.
+- The top's views (database, GDS, LEF, Liberty, netlist, SPEF and flat
+  SDC) hold the ECO: 46 cells more (the flag's logic, its register and five
+  hold buffers), one more flop on ``core_clk`` and one more flop in one
+  spine chain (see Scan).
 
 Ports and budgets
 -----------------
@@ -60,7 +82,7 @@ every output                                        5 fF
 ==================================================  ======================================
 
 Every switching port has a buffer of its own inside the block. The
-sign-off of run 22 met every budget above with those buffers in the path,
+sign-off of run 25 met every budget above with those buffers in the path,
 and flat timing of the assembly put the worst sample input 24.5 ps inside
 its setup at SS.
 
@@ -88,20 +110,20 @@ the die centre, which drives four equal branches, one to each partition's
 ``core_clk`` pin. The spine's own tree is delayed to the partitions' mean
 arrival. Each ``smpN_clk`` runs from its pin to the partition's ``smp_clk``
 pin beside it, where a small tree serves the sample register and the FIFO
-write side. The clock report of run 22 gives these figures at SS, from the
+write side. The clock report of run 25 gives these figures at SS, from the
 pin:
 
 ==================  ====================  =========  ===========
 clock               insertion             skew       limits
 ==================  ====================  =========  ===========
-``core_clk``        389.7 to 467.8 ps     78.1 ps    600 ps,
+``core_clk``        389.4 to 467.4 ps     78.0 ps    600 ps,
                                                      100 ps
 ``smpN_clk``        101.2 to 118.2 ps     17.0 ps    600 ps
 ==================  ====================  =========  ===========
 
 Insertion to a memory counts its pin arrival plus the 80 ps inside it.
-The sign-off read a worst clock-pin slew of 34.3 ps at TT at the top, against
-a limit of 60 ps.
+The sign-off read a worst clock-pin slew of 45.7 ps at TT at the top (34.3 ps
+in run 22, before the ECO's reroute), against a limit of 60 ps.
 
 ``make clock-reports`` gives these figures for each instance (``u_part0`` to
 ``u_part3`` and ``u_spine``) and each clock, in ``func`` and ``shift`` at SS,
@@ -113,15 +135,15 @@ across the core domain against the 600 ps and 100 ps limits. It writes a
 table for each mode and corner under ``build/checks/final/clock_instances``;
 the verification manual (Clock reports) gives the method. The clocks do not
 change with the mode, so ``shift`` gives the figures of ``func``. Across the
-core domain, run 22 reads:
+core domain, run 25 reads:
 
 ======  ==========================  ========  ==================================
 corner  insertion, flops and        skew      worst clock-pin slew
         memory pins
 ======  ==========================  ========  ==================================
-SS      389.7 to 467.8 ps           78.1 ps   62.3 ps, a memory clock pin
-TT      312.5 to 380.3 ps           67.8 ps   56.6 ps, ``u_fifo/smp_live_prev``
-FF      270.9 to 339.9 ps           68.9 ps   56.5 ps, ``u_fifo/smp_live_prev``
+SS      389.4 to 467.4 ps           78.0 ps   62.3 ps, a memory clock pin
+TT      312.2 to 380.1 ps           67.8 ps   56.6 ps, ``u_fifo/smp_live_prev``
+FF      271.1 to 339.6 ps           68.6 ps   56.5 ps, ``u_fifo/smp_live_prev``
 ======  ==========================  ========  ==================================
 
 In ``shift`` every clock, the sample clocks included, runs at a period of
@@ -174,13 +196,18 @@ top bits             chain                       clock         flops         at
 5N to 5N+2           ``u_partN`` chains 0 to 2   ``core_clk``  1,542 each    true
 5N+3                 ``u_partN`` chain 3         ``core_clk``  1,541         inverted
 5N+4                 ``u_partN`` chain 4         ``smpN_clk``  605           inverted
-20 to 22             spine                       ``core_clk``  921 each      inverted
-23                   spine                       ``core_clk``  919           inverted
+20, 21               spine                       ``core_clk``  948 each      true
+22                   spine                       ``core_clk``  949           inverted
+23                   spine                       ``core_clk``  945           inverted
 ===================  ==========================  ============  ============  ===========
 
-The lengths are those traced from the netlists, as the verification manual
-(Scan shift) describes. In run 22 the shift check passed 64 bits through
-all 24 chains in 1,606 cycles, the longest chain plus 64.
+The lengths are those traced from the netlists of run 25, as the
+verification manual (Scan shift) describes. The ECO of release 1.1 put the
+flag register into chain 22 between ``rpt_valid_q`` and ``skid_valid_q``,
+so that chain grew from 948 to 949 flops and its polarity at ``scan_out``
+turned from true to inverted; the other chains are as in run 22. In run 25
+the shift check passed 64 bits through all 24 chains in 1,606 cycles, the
+longest chain plus 64.
 
 ``scan_en`` selects the mode and must be low in functional operation. In
 ``func`` it is held at 0 by case analysis and the scan data ports are cut.
@@ -226,10 +253,10 @@ tree's skew. Mirroring changes no electrical view, and the MX and R180
 copies sit 24 nm above the 8.64 um grid, so their mirrored M4 pins land on
 the top's tracks as the R0 and MY copies' do. The floorplan check tests
 every pin in every orientation, as the physical design manual (Partition
-pins) gives. In run 22 flat timing of the assembly put the
+pins) gives. In run 25 flat timing of the assembly put the
 worst sample inputs of the four copies between 24.5 and 24.9 ps of setup
 slack at SS, and the sign-off of the top, with the partition as its Liberty
-view, met setup by 18.6 ps and hold by 6.0 ps.
+view, met setup by 22.7 ps and hold by 6.1 ps.
 
 Supply
 ------
@@ -250,7 +277,8 @@ bumps                                63 VDD, 56 VSS
 ===================================  ===============================================
 
 The static drop limit of 3% a rail is shared as 1% for the partition and 2%
-for the top. The drop of each level was measured by the sign-off of run 22:
+for the top. The drop of each level was measured by the sign-off of run 25
+(the same figures as run 22):
 
 ==================  ======  ======================  ======================
 level               share   VDD                     VSS
@@ -260,7 +288,7 @@ top                 2%      1.38% (8.70 mV)         1.39% (8.78 mV)
 sum                 3%      2.34%                   2.34%
 ==================  ======  ======================  ======================
 
-The top's grid was aimed at 1.7%, and run 22 leaves 0.6 points of its share
+The top's grid was aimed at 1.7%, and run 25 leaves 0.6 points of its share
 for later changes. The figures rest on the array above. A sparser array or
 smaller pads call for the analysis again, as the physical design manual
 (Power grid) derives.
@@ -336,40 +364,34 @@ The views leave these things out:
 Open items
 ----------
 
-Nothing of the sign-off or of the hand-off is open. Release 1.0 is run 22:
-one ``make -j 2 signoff`` on a fresh clone of commit 32f14e2 ended in
-``SIGNOFF PASS`` for ``sbp_part`` (28 checks) and ``sbp_top`` (29 checks),
-every own check passed (12 of 12), the sign-off with ``--release`` passed
-at both levels (29 and 30 checks), and no item is pending. These weaknesses
-are known:
+Nothing of the sign-off or of the hand-off is open. Release 1.1 is run 25:
+a build from a fresh clone in an empty build folder, with the stage inputs
+of commit 34ec79f, ended in ``SIGNOFF PASS`` for ``sbp_part`` (28 checks)
+and ``sbp_top`` (30 checks, the frozen check of the ECO among them), every
+own check passed (12 of 12), and no item is pending. These weaknesses are
+known:
 
-- The top's Liberty views, its flat constraints and the ECO stage read the
-  flow's parasitics, in which the net
-  ``net_u_spine/u_scheduler/delaybuf_12_core_clk_split_0`` of the top's
-  clock tree is not found, since the tree stage names it with the buffer's
-  full path. That net has no parasitics in those sessions; the sign-off
-  reads its own extraction and finds it. With the net renamed in a scratch
-  session so that its parasitics are read, the top's SS and FF Liberty
-  views and both flat SDCs came out the same as the released files, number
-  for number.
-- The flow does not repeat exactly: from the same placement, the
-  partition's tree stage mirrored one cell more or less in two runs, and
-  every later stage differed. A rebuild from a checkout therefore gives a
-  layout that meets every target in both runs so far but is not the same
-  file.
+- The ECO's detailed route rerouted 10,965 nets of the top, not only the
+  nets around the patch; the cells, their places and the clock tree are
+  the base's, but the wires are not. The top's clock-pin slew at TT rose
+  from 34.3 ps (run 22) to 45.7 ps with it, against a limit of 60 ps.
+- One mutant of the new flag's logic survives the project's own draw of
+  those mutants (68 of 69). It counts a beat when offered instead of when
+  taken, which by reasoning changes no header; no proof was made.
+- The flow repeated on one machine (a second build of the partition gave
+  the same layout). A build on another machine was not tried.
 - One mutant of the partition's draw survives. It changes the reset value
   of one bit of the read-pointer synchronizer in the sample FIFO, and CI
   proves that it changes no output.
-- The ``--seed 2`` draws leave three mutants of the sample FIFO at the top
-  and one in the partition (besides the window's ``pending_q`` reset
-  mutant, which CI proves to change no output). The FIFO's unit bench
-  catches all three.
+- The ``--seed 2`` draws of release 1.0 leave three mutants of the sample
+  FIFO at the top and one in the partition (besides the window's
+  ``pending_q`` reset mutant, which CI proves to change no output). The
+  FIFO's unit bench catches all three.
 - The memories have no layout and only typical views, as the hand-off
   views above leave them. The sign-off's DRC runs on a draw of windows,
-  203 of the top's 1,015 and 42 of the partition's 208; the review draws
-  of run 22 are given in its record.
+  203 of the top's 1,015 and 42 of the partition's 208.
 - The top's drop is set mostly by the way the analysis reaches each
   partition through the M6 pins of its abstract, so a change of those pins
   calls for the top's analysis again.
 - The top's tree delays early leaves of the spine by a BUFx4 each (28 in
-  run 22), which costs clock power.
+  run 25), which costs clock power.

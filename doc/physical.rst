@@ -495,22 +495,25 @@ whose synthesis (``eco_synth.v``) is only the equivalence reference.
   the base is under that margin, so ``repair_timing`` is not run.
 - Every base cell is locked for the legalization, which moves no cell. The
   nets whose pins changed, and those of the cells within 1.5 um of a new
-  cell, lose their wires and are routed again by an incremental global
-  route and the detailed router: a new cell takes access points that its
-  neighbours' pins used, and a pin left without one under the old wires
-  stops the router (DRT-1231). Should the router still stop so, the named
-  cell's nets lose their wires and the route runs again. A fresh router
-  session also reads some 300 spacing violations at the base's own clock
-  wires next to the rails, which the route stage had ended without, and
-  reroutes those nets too once it may rip up routed nets. New fill closes
-  the gaps.
+  cell, lose their wires. The access points of every pin are computed
+  again, as the route stage does before its global route, and the
+  incremental global route and the detailed router route them. Without
+  that step a pin of the base 25 um from the patch had no access point
+  once the router took up its net (DRT-1231). With it, the router took up
+  most of the base's wires as well: release 1.1's build rerouted 10,965
+  nets, where the ECO on run 22's top without the step rerouted 357. A
+  fresh router session also reads some 300 spacing violations at the
+  base's own clock wires next to the rails, which the route stage had
+  ended without, and reroutes those nets once it may rip up routed nets.
+  New fill closes the gaps.
 - The database is written and then extracted, and ``flow/eco.tcl`` runs
   again on that extraction, with threshold-voltage swaps only, to write the
   final database.
 
 The top's sign-off holds the layout to the base under ``[frozen]`` (ports,
-placement, pins, pin order, outline, clock tree), with the fill that gave
-way and the flag's clock sink as its only exceptions, and compares it with
+placement, pins, pin order, outline, clock tree), with the flag's clock
+sink as its only exception; the check does not count the fill that gave
+way, which the stage's summary lists. It compares the layout with
 ``eco_synth.v`` (``equiv``) and with the changed RTL (``rtl``).
 
 Repeatability

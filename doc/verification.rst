@@ -996,7 +996,9 @@ The partition's database after its clock tree and hold repair
 (``7_cts.odb``, not yet routed) holds 4,546 hold buffers, 1,589 of them
 under a module path, with 331.4 of 4,804.1 um2 (6.90%), which passes.
 
-The chain lengths are those that ``scan_chains.py`` traced:
+The chain lengths are those that ``scan_chains.py`` traced on those placed
+databases (the routed layouts of release 1.1 are given in the integration
+notes, Scan):
 
 ===================  ===========  ======================
 chains               flops        polarity at scan_out

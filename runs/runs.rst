@@ -8,7 +8,7 @@ any hold repair and only show what the repair will face. Memory timing rests
 on the kit's typical-only views with a 10% derate, so every timing figure
 here is an estimate. Overflow is the placer's routability estimate until
 global routing has run. The pictures in this folder are written by
-``make images`` from the databases and GDS of run 22: the placement of each
+``make images`` from the databases and GDS of run 25: the placement of each
 level coloured by unit (``sbp_part_place.png``, ``sbp_top_place.png``,
 by ``flow/place_image.tcl`` and ``flow/place_image.py``) and the routed
 layout of each level from its final GDS, with the partition's layout merged
@@ -280,3 +280,36 @@ test, named in its commit message, and CI runs coverage.
      - 0 router violations; DRC 0 on 203 of 1,015 windows
      - 3,339; IR 1.38% VDD, 1.39% VSS; clock-pin slew 34.3 ps at TT; flat skew 78.1 ps
      - `release <records/08_release.rst>`_
+   * - 23
+     - ef57918
+     - partition
+     - tree stage only, seven runs from run 22's placement with address randomization on and off, then the mirroring from a written database (6 runs) and the split stage (3 runs)
+     -
+     -
+     -
+     -
+     -
+     - three different mirrorings in-session; the same from the written database
+     - `repeatability <records/09_repeatability.rst>`_
+   * - 24
+     - 18f00a5
+     - top
+     - functional ECO on run 22's final top in a scratch folder, then the sign-off's frozen, equiv, rtl, slack, clocks, structure and electrical checks: all pass
+     - +18.6
+     - 0
+     - +6.0
+     - 0
+     - 0 router violations (619 after the first iteration)
+     - 3,342 (46 cells added, 357 nets rerouted)
+     - `release 1.1 <records/10_release_1_1.rst>`_
+   * - 25
+     - 34ec79f
+     - both
+     - release 1.1: fresh clone, empty build folder, four make -j 2 signoff calls (the ECO stage's route stopped three times); SIGNOFF PASS sbp_part (28 checks), SIGNOFF PASS sbp_top (30 checks, frozen among them), own checks 12 of 12; --release at both levels PASS (29, 31); make views, make clock-reports
+     - +22.7
+     - 0
+     - +6.1
+     - 0
+     - 0 router violations; DRC 0 on 203 of 1,015 windows
+     - 3,343 (46 cells added, 10,965 nets rerouted); IR 1.38% VDD, 1.39% VSS; clock-pin slew 45.7 ps at TT; flat skew 78.0 ps
+     - `release 1.1 <records/10_release_1_1.rst>`_

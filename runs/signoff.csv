@@ -16,17 +16,17 @@ sbp_part,timed_endpoints,29072
 sbp_part,wire_length_um,184265
 sbp_top,bench_doppler_lanes,1
 sbp_top,bench_frame_cycles,16436
-sbp_top,cell_area_um2,3338.51
+sbp_top,cell_area_um2,3342.95
 sbp_top,core_area_um2,96630.4
 sbp_top,die_area_um2,97305.8
 sbp_top,excepted_endpoints,98
 sbp_top,exceptions,7
 sbp_top,frame_lane_cycles,16436
-sbp_top,hold_slack_ns,0.00597
+sbp_top,hold_slack_ns,0.006117
 sbp_top,max_delays_ns,10.941
 sbp_top,period_ns,0.941
-sbp_top,power_mw,389.297
-sbp_top,setup_slack_ns,0.018594
-sbp_top,synth_cells,19986
-sbp_top,timed_endpoints,16138
-sbp_top,wire_length_um,124408
+sbp_top,power_mw,389.305
+sbp_top,setup_slack_ns,0.022688
+sbp_top,synth_cells,19966
+sbp_top,timed_endpoints,16142
+sbp_top,wire_length_um,124976

@@ -16,14 +16,14 @@ Every run below took run 22's ``6_place.odb`` and the committed scripts of
 commit ef57918, with 8 threads, in a folder of its own. The databases were
 compared by checksum and, where they differed, by their DEF.
 
-=====================================  ====  ================  ================================
-tree stage (``flow/sbp_part/cts.tcl``)  runs  load              ``7_cts.odb``
-=====================================  ====  ================  ================================
-address randomization off (setarch -R)  2     two runs at once  both as run 22 (9,257 mirrored)
-address randomization on                2     two runs at once  one as run 22, one new
-address randomization off               3     three runs and    one as run 21 (9,258 mirrored),
-                                              a routing job     two as the new one above
-=====================================  ====  ================  ================================
+========================================  ====  ================  ================================
+tree stage (``flow/sbp_part/cts.tcl``)    runs  load              ``7_cts.odb``
+========================================  ====  ================  ================================
+address randomization off (setarch -R)    2     two runs at once  both as run 22 (9,257 mirrored)
+address randomization on                  2     two runs at once  one as run 22, one new
+address randomization off                 3     three runs and    one as run 21 (9,258 mirrored),
+                                                a routing job     two as the new one above
+========================================  ====  ================  ================================
 
 The logs of all seven runs are the same line for line up to the mirroring
 step, whose ``DPL-0020`` line gives 9,257 or 9,258. The DEFs differ only in
@@ -54,7 +54,36 @@ this step on its own.
 
 The mirroring in the placement stage (``flow/detail_place.tcl``) stays in
 its session: its database was the same in runs 21 and 22 and in every
-other build of that commit. Whether the later stages (routing with its
-repair, fill, the ECO stages) repeat was not tested apart; the release 1.1
-build is compared stage by stage with a second build of the partition
-(release record).
+other build of that commit.
+
+Check on the release build
+--------------------------
+
+The partition of release 1.1's build (run 25, commit 3cb851a for the
+partition's stages) was built a second time at once, in another build
+folder of the same machine, with the same thread count and at a lower
+priority, while the release build's top was routed beside it. Stage by
+stage:
+
+=====================================  ==========================================
+output                                 second build against the release build
+=====================================  ==========================================
+``2_floorplan.odb`` to ``7_cts.odb``   the same bytes (7 databases)
+``8_route.odb``, ``9_finish.odb``,     different bytes; the final DEF, which holds
+``final.odb``                          every cell and wire, is the same
+``final.def``, ``final.v``             the same bytes
+``final.spef``                         the same but for its date line
+``final.gds``                          no difference (``strmcmp``); the bytes
+                                       differ only in the stream's time stamps
+LEF, Liberty at SS, TT and FF,         the same bytes
+clock arrival files
+=====================================  ==========================================
+
+The synthesized netlist of the second build came from an earlier session
+of that build folder (its stage was up to date) and differs from the
+release build's only in the source paths that Yosys writes into it; every
+database from the floorplan on is the same. The partition's sign-off on
+the release build gave the figures of run 22 to the last digit (setup
++5.453 ps, hold +6.372 ps, power 95.161 mW, wire length 184,265 um), with
+9,258 cells mirrored in the tree stage against run 22's 9,257. Only one
+machine was used, so a build on another machine is not covered.
