@@ -193,8 +193,8 @@ before its RTL and scripts were written.
      - medium
      - The documents say so. The ECO starts from the run's own base
        (``9_eco.odb`` of the top), and its figures are compared with run 22.
-     - release record (``runs/records/10_release_1_1.rst``), base against
-       run 22
+     - closed: the release record (``runs/records/10_release_1_1.rst``)
+       compares the base and release 1.1 with run 22 (run 25)
    * - E-2
      - A base rebuilt from an older commit read from git history fails in a
        shallow clone, and the RTL freeze commit predates the released flow
@@ -204,7 +204,8 @@ before its RTL and scripts were written.
        ``eco/full_scale.patch`` reversed on a copy of ``rtl/``, stopping on
        a missing or non-applying patch. The base is laid out by the current
        flow.
-     - CI from a shallow clone builds the base's synthesis (``make ci``)
+     - closed: CI from a shallow clone of commit 34ec79f built the base's
+       synthesis and passed (``make ci``)
    * - E-3
      - The nearest clock leaf to the new register is a gated leaf of the
        packer's output registers. On it, a 65535 in beat 4,095 of a report
@@ -213,15 +214,16 @@ before its RTL and scripts were written.
      - high
      - The register hangs on the ungated leaf that clocks ``rpt_valid_q``
        and the skid register's valid bit, found by query.
-     - bench run ``full_scale`` (65535 in beat 4,095 only); the sign-off's
-       timing of the report ports
+     - closed: bench run ``full_scale`` (65535 in beat 4,095 only) passed on
+       the RTL and on the final netlist, and the sign-off's timing of the
+       report ports passed (run 25)
    * - E-4
      - The rule "no STA-1650 in any log" contradicts a base built with the
        released tree stage, which names one net with slashes.
      - medium
      - The tree stage's naming is fixed in this release's flow, which lays
        out the base.
-     - the release run's logs hold no STA-1650
+     - closed: no log of run 25's build folder holds STA-1650
    * - E-5
      - The patch removes start cells (fill, and any logic or constant that
        it replaces), which the frozen placement check counts, and with the
@@ -235,4 +237,5 @@ before its RTL and scripts were written.
        The clock tree is kept with the new sink excepted, and repair comes
        before detailed placement, with only same-footprint swaps after
        routing.
-     - the sign-off's frozen check passes with each exception listed
+     - closed: the frozen check of run 25 passed with the flag as the one
+       exception (46 cells added, 0 removed, 0 moved, 1 resized)
