@@ -368,8 +368,9 @@ Nothing of the sign-off or of the hand-off is open. Release 1.1 is run 25:
 a build from a fresh clone in an empty build folder, with the stage inputs
 of commit 34ec79f, ended in ``SIGNOFF PASS`` for ``sbp_part`` (28 checks)
 and ``sbp_top`` (30 checks, the frozen check of the ECO among them), every
-own check passed (12 of 12), and no item is pending. These weaknesses are
-known:
+own check passed (12 of 12), and no item of the sign-off is pending; the
+one row in ``signoff/pending`` is the project's own (the surviving mutant
+below). These weaknesses are known:
 
 - The ECO's detailed route rerouted 10,965 nets of the top, not only the
   nets around the patch; the cells, their places and the clock tree are

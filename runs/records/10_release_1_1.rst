@@ -73,6 +73,10 @@ folder                                              GDS and its views
 ``make views``                34ec79f    1.8 min    exit 0, every stage up to date, the hand-off
                                                     folder written again
 ``make images``               34ec79f    0.5 min    exit 0: the four pictures in ``runs/``
+``make release-check``        5fe1e04    22 min     with the row ``full_scale_mutants`` in
+again                                               ``signoff/pending``: ``SIGNOFF PASS`` at both
+                                                    levels (29, 31 checks), into
+                                                    ``build/release_pending``
 ============================  =========  =========  ==================================================
 
 The clone was pulled between the steps, and each ``make`` redid only the

@@ -122,7 +122,11 @@ checks on the routed levels; the hand-off views (`make views`) and the
 integration notes (`doc/integration.rst`); the bump array that the package
 must provide (interface manual, Integration).
 
-Open: nothing of the sign-off, of the own checks or of the hand-off.
+Open: nothing of the sign-off, of the own checks or of the hand-off. One
+row stands in `signoff/pending`, a project's own: the survivor of the
+mutants of the header flag's logic (below). The sign-off with `--release`
+was run again with that row in place and gave `SIGNOFF PASS` at both levels
+(29 and 31 checks), since the command judges only its own keys.
 
 Misses and known weaknesses:
 
@@ -144,7 +148,8 @@ Misses and known weaknesses:
   `rpt_ready`); by reasoning it changes no header, since no header is
   formed while a data beat is untaken and a core reset clears the flag, but
   no proof was made, and the script stays failing on it (verification
-  manual, Full-scale mutants);
+  manual, Full-scale mutants; the row `full_scale_mutants` in
+  `signoff/pending`);
 - repeatability was shown on one machine only: three runs of the split
   tree stage and a second build of the partition gave the same layout,
   while a build on another machine was not tried
