@@ -369,8 +369,8 @@ a build from a fresh clone in an empty build folder, with the stage inputs
 of commit 34ec79f, ended in ``SIGNOFF PASS`` for ``sbp_part`` (28 checks)
 and ``sbp_top`` (30 checks, the frozen check of the ECO among them), every
 own check passed (12 of 12), and no item of the sign-off is pending; the
-one row in ``signoff/pending`` is the project's own (the surviving mutant
-below). These weaknesses are known:
+two rows in ``signoff/pending`` are the project's own (the ECO's route and
+the surviving mutant below). These weaknesses are known:
 
 - The ECO's detailed route rerouted 10,965 nets of the top, not only the
   nets around the patch; the cells, their places and the clock tree are

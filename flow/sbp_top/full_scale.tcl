@@ -481,11 +481,9 @@ foreach inst $new_cells {
     }
   }
 }
-dict set touched_nets [[$output_bit findITerm D] getNet] [[$output_bit findITerm D] getNet]
 
-# the nets of the cells around the patch lose their wires too: a new cell
-# takes access points that a neighbour's pins used, and a pin left with
-# none under the old wires stops the router (DRT-1231)
+# the nets of the cells within 1.5 um of a new cell lose their wires too,
+# so that the router can give their pins access points beside the new cells
 set neighbour_margin [expr {round(1.5 * $dbu)}]
 set patch_areas {}
 foreach inst $new_cells {

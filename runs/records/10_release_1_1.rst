@@ -111,8 +111,10 @@ The patch is 41 cells (40 gates and the ``SDFHx1`` flag register) and five
 BUFx2 hold buffers. 173 fill cells gave way, and their names are in the
 stage's summary. The flag hangs on ``clknet_leaf_2_core_clk_regs`` with
 ``rpt_valid_q`` and joins the spine chain between ``rpt_valid_q`` and
-``skid_valid_q``. The stage took up the wires of 771 nets (133 of the
-patch and 638 of its neighbours), and the threshold-voltage ECO that
+``skid_valid_q``. The stage took up the wires of 770 nets (132 of the
+patch and 638 of its neighbours; its summary reads 771, since one net of
+the patch was entered twice, under its name and under its object, which
+the stage no longer does), and the threshold-voltage ECO that
 follows swapped one cell.
 
 The sign-off's frozen check on the final top against ``9_eco.odb``:

@@ -43,7 +43,10 @@ part-views`, while the RTL change was being committed), and then took four
 stage's detailed route stopped three times (below); each call redid only
 the stages whose inputs had changed. Memory timing and power
 rest on the kit's typical-only memory views and abstracts, so those
-figures are estimates.
+figures are estimates. After the build, the ECO stage's script changed
+only in a comment and in a net that its count of rerouted nets entered
+twice, so a rebuild from the final commit redoes that stage with the same
+edits.
 
 ## Targets
 
@@ -122,16 +125,18 @@ checks on the routed levels; the hand-off views (`make views`) and the
 integration notes (`doc/integration.rst`); the bump array that the package
 must provide (interface manual, Integration).
 
-Open: nothing of the sign-off, of the own checks or of the hand-off. One
-row stands in `signoff/pending`, a project's own: the survivor of the
-mutants of the header flag's logic (below). The sign-off with `--release`
-was run again with that row in place and gave `SIGNOFF PASS` at both levels
+Open: nothing of the sign-off, of the own checks or of the hand-off. Two
+rows stand in `signoff/pending`, both the project's own: the survivor of
+the mutants of the header flag's logic (`full_scale_mutants`) and the ECO's
+route, which rerouted far more nets than the patch touched
+(`full_scale_route`), both below. The sign-off with `--release` was run
+again with the first row in place and gave `SIGNOFF PASS` at both levels
 (29 and 31 checks), since the command judges only its own keys.
 
 Misses and known weaknesses:
 
 - the ECO's detailed route rerouted 10,965 nets of the top, not only the
-  771 whose pins changed or lay beside the patch. In a fresh session the
+  770 whose pins changed or lay beside the patch. In a fresh session the
   router stopped on a pin of the base without an access point (DRT-1231,
   at a packer flop 25 um from the patch), and a second route in the same
   session stalled at 1,094 violations. With the access points of every
