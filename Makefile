@@ -233,7 +233,7 @@ top-route: top-cts
 # header), then threshold-voltage swaps on its extracted wires
 .PHONY: top-eco
 top-eco: top-route
-	$(call openroad_stage,sbp_top,10_full_scale,10_full_scale.odb,$(TOP)/9_eco.odb $(TOP)/9_eco.spef $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/sbp_top/full_scale.tcl)
+	$(call openroad_stage,sbp_top,10_full_scale,10_full_scale.odb,$(TOP)/9_eco.odb $(TOP)/9_eco.spef flow/wire_changes.py $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/sbp_top/full_scale.tcl)
 	$(call openroad_stage,sbp_top,10_eco,final.odb,$(TOP)/10_full_scale.odb $(TOP)/10_full_scale.spef $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/eco.tcl,ECO_INPUT=10_full_scale ECO_REPORTS=10_eco)
 
 top-final: top-eco part-final

@@ -493,22 +493,131 @@ whose synthesis (``eco_synth.v``) is only the equivalence reference.
   connects, and the fill there gives way. Hold at the patch's ends below
   10 ps gets BUFx2 cells ahead of the pin, placed the same way; nothing of
   the base is under that margin, so ``repair_timing`` is not run.
-- Every base cell is locked for the legalization, which moves no cell. The
-  nets whose pins changed, and those of the cells within 1.5 um of a new
-  cell, lose their wires. The access points of every pin are computed
-  again, as the route stage does before its global route, and the
-  incremental global route and the detailed router route them. Without
-  that step a pin of the base 25 um from the patch had no access point
-  once the router took up its net (DRT-1231). With it, the router took up
-  most of the base's wires as well: release 1.1's build rerouted 10,965
-  nets, where the ECO on run 22's top without the step rerouted 357. A
-  fresh router session also reads some 300 spacing violations at the
-  base's own clock wires next to the rails, which the route stage had
-  ended without, and reroutes those nets once it may rip up routed nets.
-  New fill closes the gaps.
+- Every base cell is locked for the legalization, which moves no cell.
+- The patch's nets lose their wires: those of its cells, the two registers
+  of bit 10, the chain link and the flag's clock leaf. So do the signal nets
+  of the cells within 1.5 um of a new cell, whose pins may lie under the
+  patch's access, any signal net whose guides the incremental global route
+  changed, and every net whose wire ends on a pin at an edge of the
+  router's first pass (see below). Other clock nets keep their wires.
+- The tree's non-default rule is taken off the nets that keep their wires
+  for the route and put back after it, and the route stage's catalog of
+  access points is cleared, since the router computes its own at its start
+  and writing it over the old one crashed the session
+  (``dbITerm::setAccessPoint``).
+- New fill closes the gaps, and ``flow/wire_changes.py`` compares every
+  net's wires with the base's. The summary gives the count, the nets
+  outside the stage's list whose wires changed, and the clock nets that
+  changed. The stage fails on a count that it cannot read and on a changed
+  clock net other than the flag's leaf and the edge nets.
 - The database is written and then extracted, and ``flow/eco.tcl`` runs
   again on that extraction, with threshold-voltage swaps only, to write the
   final database.
+
+A fresh router session on the base
+----------------------------------
+
+Release 1.1 recomputed the access points of every pin before its route,
+and its router then took up 10,965 nets of the top. Without that step the
+router stopped on DRT-1231, and before that it read some 300 spacing
+violations at the base's own clock wires. Both were traced on run 25's
+base with one pass of the detailed router in a fresh session that reads
+the routed top and changes nothing (``runs/records/11_fresh_router.rst``).
+The pass stops in the same way on ``8_route.odb``, the route stage's own
+output before fill, so neither the finish stage nor the fill is the cause.
+
+The spacing violations lie on M1 and M2, between the access vias at the
+pins of the clock nets that carry the tree's non-default rule and the
+followpin rails. The tree gives 103 clock nets one of 40 equal rules, each
+doubling the spacing on every layer (36 nm on M1 to M3). The route stage
+makes the vias at a pin to the default rule, and the database keeps them
+on wire paths without a rule, while the rest of each net is written with
+its rule. A fresh router applies the net's rule to every shape of the net.
+
+=============================  =====  ==========  =========  =========
+access via, base               layer  to rail     kit rule   net rule
+=============================  =====  ==========  =========  =========
+``clknet_pin_core_clk2011``    M2     27 nm, VDD  18 nm      36 nm
+at (159.741, 1.845)            M1     25 nm, VDD  18 nm      36 nm
+``clknet_pin_core_clk2011``    M1     25 nm, VSS  18 nm      36 nm
+at (161.649, 35.685)
+``u_spine/g_lane[0].u_lane/``  M1     25 nm, VSS  18 nm      36 nm
+``gclk`` at (175.437, 149.085)
+=============================  =====  ==========  =========  =========
+
+Of the access vias of those 103 nets, 404 shapes lie closer to a rail than
+the net's rule (180 on M1 at 25 nm, 224 on M2 at 27 nm) and none closer
+than the kit's 18 nm. With the rule taken off the 103 nets, the same pass
+reads no violation over the 60% of the die that it covers before it stops
+on DRT-1231. The base therefore keeps every rule of the kit, and
+breaks only the net rule that a fresh session applies to vias that the
+route stage made without it. The route stage stays as it is, and releases
+1.0 and 1.1 carry no defect from it.
+
+DRT-1231 names the data input of
+``u_spine/u_packer/g_lane_buffer[0].g_entry[1].entry_q[56]``, an
+``SDFHx1_ASAP7_75t_L`` in orientation R0 at (167.292, 255.420), on net
+``net1024``. The pin is an M2 bar from x = 167.576 to 167.728 at
+y = 255.528 to 255.546, on the M2 track at 255.537, with an M1 stub and a
+V1 at its right end. The route stage's preferred access point, which the
+database keeps, is on the stub at (167.697, 255.537), and the wire reaches
+the pin with a VIA23 at x = 167.589 on an M3 track and with an M2 segment
+from the west that ends on the bar at x = 167.580. That x is the edge of
+global-routing cell 294 (0.57 um cells), an edge of the router's first
+pass, whose workers are 7 cells wide with no offset. The route stage's
+first pass had no wires to read and routed this net in two workers that
+meet there. A fresh session's first pass reads the routed net in each
+worker, finds the segment that ends on the pin in the western worker, and
+none of the pin's access points inside it. A fresh ``pin_access`` gives
+the pin the same preferred point as the database, and the router stops in
+the same place when it takes the database's access points instead of its
+own (``-no_pin_access``), with or without the rule on the clock nets.
+
+==============================  =======================  ==========================
+item                            route stage's session    fresh session on the base
+==============================  =======================  ==========================
+routing layers                  M2 to M7, clock M4 to    M2 to M7 kept in the
+                                M7, set by the stage     database, clock range set
+                                                         again by the ECO stage
+layer adjustment                0.25 on every layer      the same, set again
+non-default rules               40 rules on 103 clock    the same rules and nets,
+                                nets, access vias made   applied to every shape,
+                                to the default rule      the access vias too
+vias and via rules              38 vias, 11 via rules,   the same
+                                29 vias of the grid
+tracks                          10 grids                 the same
+obstructions and blockages      none                     none
+fill                            none                     303,079 cells, no effect
+access points                   computed in the session  the route stage's catalog
+                                                         and 76,796 preferred
+                                                         points kept, computed
+                                                         again by the router
+first pass                      routes from guides, no   reads the routed nets cut
+                                wire in place            at the same worker edges
+==============================  =======================  ==========================
+
+The ECO stage acts on both causes. The rule comes off every net that keeps
+its wires, so the router reads the base as the route stage left it, with
+no violation. Of the whole base, six nets end a wire on one of their own
+pins exactly at a first-pass worker edge (four signal nets, ``net1024``
+among them, and two clock nets of the packer, ``clknet_0`` of
+``output_gclk`` and ``clknet_3_3_0`` of entry 10's gate). The stage finds
+them from the global-routing cells and the pins' bounding boxes and routes
+them again, so that the first pass routes them rather than reads them.
+Every other net keeps its wire, and no step recomputes access points
+beyond the router's own start. An attempt that held every other net as
+special wiring routed clean by the router's count, but the sign-off's
+routing check then found 86 violations of the kit's rules between the new
+wires and held ones, two of them shorts, so the router does not check new
+wires against special signal wiring and that attempt was dropped.
+
+On run 25's base the stage's list held 699 nets (132 of the patch, 562
+beside it, none with new guides and five at worker edges, the sixth being
+a neighbour already), the router's passes read 1,447, 98, 29, 1, 1 and 0
+violations, the wires of 583 base nets changed and 46 nets are new. Of the
+583, 14 lie outside the list, taken up by the router beside the patch, and
+three are clock nets: the flag's leaf (``clknet_leaf_2_core_clk_regs``)
+and the two edge nets.
 
 The top's sign-off holds the layout to the base under ``[frozen]`` (ports,
 placement, pins, pin order, outline, clock tree), with the flag's clock
