@@ -599,6 +599,15 @@ exits non-zero when the unmutated copy fails, a build fails or a mutant
 survives. It was run once at commit 89904ac, in 370 s with four jobs. The
 unmutated copy passed, and 68 of the 69 mutants were caught.
 
+No run within the rules of the interface manual can catch mutant 68, and
+``scripts/full_scale_proof.sh`` proves that it changes no output of the
+packer (Full-scale proof). When the table holds the line of mutant 68
+unchanged, the mutants script starts that proof beside its builds and
+reports the mutant as ``proven by full_scale_proof`` if the proof passes.
+It exits non-zero when the proof fails. Run again in this form on the RTL
+of commit 0ad1b94, it took 396 s with four jobs. The unmutated copy
+passed, 68 mutants were caught and mutant 68 was proven.
+
 ==============================================  =======  ======  ===================================
 mutants                                         count    caught  caught by
 ==============================================  =======  ======  ===================================
@@ -608,27 +617,9 @@ flag register stuck, reset value and condition  5        5       ``full_scale``,
 clear and set conditions and their priority     10       10      ``full_scale``
 header detection (count, skid, last beat)       21       21      ``full_scale``
 bin detection (each field and their ``||``)     22       22      ``full_scale``
-take (``rpt_valid_q && rpt_ready``)             7        6       ``full_scale``
+take (``rpt_valid_q && rpt_ready``)             7        6       ``full_scale``, and mutant 68
+                                                                 proven by ``full_scale_proof``
 ==============================================  =======  ======  ===================================
-
-The survivor is a miss. It stays in the script's table, so the script
-keeps failing on it:
-
-============================================  ==================================================  ========
-survivor                                      why no run catches it                               status
-============================================  ==================================================  ========
-mutant 68, ``output_taken = rpt_valid_q``     it counts a data beat when it is offered rather     survives
-                                              than when it is taken. A beat held at 65535 is
-                                              either taken later, and no header is formed while
-                                              a data beat is untaken, or lost with a core reset,
-                                              which clears the flag. A held header clears the
-                                              flag while offered, and no data beat is taken
-                                              while it waits. So no header changes
-============================================  ==================================================  ========
-
-The argument is by reasoning and has not been proved. A scratch copy of
-the RTL with the same change also passes the spine unit bench with two
-lanes.
 
 A table line whose text does not occur in the packer stops the script
 before any build. With ``&`` for ``&&`` in the line of mutant 2 of a
@@ -637,11 +628,121 @@ two-line table it failed as below, with exit status 2::
   ERROR mutant 2 (taken stuck at 0): the text occurs 0 times in rtl/sbp_report_packer.sv: 'assign output_taken = rpt_valid_q & rpt_ready'
   full_scale_mutants: ERROR the mutant table does not match rtl/sbp_report_packer.sv
 
+Full-scale proof
+^^^^^^^^^^^^^^^^
+
+Mutant 68 (``output_taken = rpt_valid_q``) counts a data beat when it is
+offered rather than when it is taken. Its flag can differ from the
+packer's only while a beat waits in the output register, and the flag is
+read only when a header is formed, in the first cycle of READOUT. So the
+mutant changes no output if no header is formed while a beat is offered
+and not yet taken. ``scripts/full_scale_proof.sh`` proves this in two
+steps with SymbiYosys, on smtbmc with Z3, at the build's parameters (one
+Doppler lane and a lane latency of 43). Both proofs are unbounded, by
+k-induction at depth 40 and 10.
+
+``header_order`` (``tests/formal/header_order.sv``) connects the frame
+sequencer, the read scheduler, the Doppler lane, the report packer and the
+core reset synchronizer as ``sbp_spine`` does, unchanged. It asserts
+``header_output_empty``, that ``readout_start`` is high only while the
+packer's output and skid registers are empty (``rpt_valid_q`` and
+``skid_valid_q`` low). Its inputs are free but for one assumption, the reset in the first
+cycle:
+
+======================  =================================================  ================
+input                   treatment                                          interface manual
+======================  =================================================  ================
+``core_rst_n``          low in the first cycle, then free, so a core       Resets
+                        reset of any length can come at any cycle
+commands, registers     free in every cycle (``command_start``,            Command stream,
+                        ``command_stop``, ``command_clear``, ``mode``,     Frame states
+                        ``chain_enable``, ``magnitude_shift``,
+                        ``error_count``), since the command decoder and
+                        the registers are left out
+``rpt_ready``           free                                               Report stream
+history, status         free (``hist_rsp_valid``, ``hist_rsp_data``,
+                        ``sts_full``, ``sts_drops``)
+``scan_en``             free
+======================  =================================================  ================
+
+Yosys must find no latch in the logic that reaches the assertions, so no
+clock gate takes part and the proof can run on one clock. The RTL's own
+assertions are removed, because the history response check needs real
+partitions. The property is not inductive alone, and these lemmas are
+proved with it:
+
+- A bin at position k of the path from the scheduler's slot delay through
+  the lane's valid tags belongs to slot (phase - 1 - k) mod 16 of its
+  column, the bins of a column travel together, and the lane's slot count
+  and the packer's bin count agree with that slot.
+- 16 times ``column_q`` equals the bins still to enter the slot delay, those
+  on the path and in the staging register, and four for every beat in the
+  buffer or popped (``data_beat_q`` wraps at 4,096). Four times
+  ``reserved_q`` equals the bins not yet popped, so the buffer never holds
+  more than 18 beats.
+- Outside READOUT the path, the buffer, and the output and skid registers
+  are empty, and ``column_q`` is 0 or 1,024.
+- A beat with ``rpt_last`` in the output or skid register, and
+  ``frame_done``, come only after the 4,096th pop, with nothing behind them.
+
+``flag_miter`` (``tests/formal/flag_miter.sv``) places the packer and
+mutant 68 side by side on the same free inputs, with ``scan_en`` low
+(interface manual, Ports of ``sbp_top``). Both copies start in the same
+state and in reset. After the first cycle its only assumption is
+``header_output_empty`` on the packer, and it asserts that ``rpt_valid``,
+``rpt_data``, ``rpt_last``, ``credit_ok`` and ``frame_done`` of the two
+copies are equal in every cycle. Its lemmas state that every register but
+``full_scale_q`` is equal, and that the two flags are equal unless a beat
+waits in the output register. A data beat at 65535 may have set the
+mutant's flag already. A header may have cleared it, because a header
+stays a header until it is taken and its take clears both flags.
+
+The two copies are made from the packer and the line of mutant 68 in the
+table of ``scripts/full_scale_mutants.sh``. In these copies each clock
+gate becomes an enable (``enable | scan_en``) of the register processes
+on its clock, as in the window reset proof under Misses. The gate's latch
+passes that value as it stands before the rising edge, and every enable
+there is a register or input of the same clock. A version that kept the
+latch model of the gates, under the multiclock mode of SymbiYosys, also
+passed, but its base case of three steps alone took 118 s.
+
+Each proof is run on a bad input beside it, which must fail with a
+counterexample from the initial state on the named assertion:
+
+=============  =====================================  ================================================
+proof          bad input                              result
+=============  =====================================  ================================================
+header_order   a sequencer in which a STOP in         ``header_output_empty`` fails at step 35. The
+               READOUT goes to IDLE at once           first readout starts at step 19 with
+                                                      ``rpt_ready`` low, a STOP ends it, a START
+                                                      begins the next, and its ``readout_start``
+                                                      finds the first header still offered.
+flag_miter     mutant 56 (``lane 0 constant           ``same_rpt_data`` fails at step 8. A data beat
+               16'hFFFE``), a flag set by a bin of    with a bin of 65534 is taken, and the next
+               65534                                  header carries FULL_SCALE 1 against 0.
+=============  =====================================  ================================================
+
+The script runs the four at once and exits non-zero unless both proofs
+pass by induction and both bad inputs fail as above. Its outputs go to
+``build/full_scale_proof``. On the RTL of commit 0ad1b94:
+
+=========================  ===================  =========
+run                        result               wall time
+=========================  ===================  =========
+header_order, RTL          pass by induction    46 s
+header_order, bad input    fails at step 35     65 s
+flag_miter, mutant 68      pass by induction    30 s
+flag_miter, mutant 56      fails at step 8      2 s
+=========================  ===================  =========
+
+The four took 66 s together.
+
 Misses
 ------
 
-No run fails on the RTL. One mutant of the full-scale logic survives, as
-given under Full-scale mutants. Three mutants of the sample FIFO survive
+No run fails on the RTL. The one mutant of the full-scale logic that no
+run catches is proven to change no output of the packer, as given under
+Full-scale proof. Three mutants of the sample FIFO survive
 the ``--seed 2`` draw, because under the clock rates and reset rules of the
 interface manual they change nothing at the ports of ``sbp_top``:
 

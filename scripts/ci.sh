@@ -33,6 +33,10 @@ step rd_sync_equiv scripts/rd_sync_equiv.sh
 # the window's pending bit's reset value changes no output of the partition
 step window_reset_equiv scripts/window_reset_equiv.sh
 
+# the FULL_SCALE flag's mutants, its survivor settled by two proofs
+step full_scale_proof scripts/full_scale_proof.sh
+step full_scale_mutants scripts/full_scale_mutants.sh
+
 # testbench on the RTL, with coverage (from RTL freeze on) and mutants
 step bench signoff run signoff/sbp_top.toml --only lock,design,bench,coverage,mutants -j 8
 step part_coverage signoff run signoff/sbp_part.toml --only coverage -j 8 --out build/signoff/ci_part_coverage

@@ -8,6 +8,11 @@ jobs=4
 target=rtl/sbp_report_packer.sv
 runs=(full_scale reset_core)
 
+# a mutant that changes no output of the packer under the interface's rules
+# is settled by this proof instead of a bench run
+proof=full_scale_proof
+proof_mutant="taken ready stuck at 1"
+
 # mutants of the FULL_SCALE logic, one a line: description :: text :: replacement [:: all]
 # \n stands for a line break, and "all" replaces every occurrence instead of exactly one
 read -r -d '' builtin_table <<'EOF' || true
@@ -160,22 +165,42 @@ mutant() {
   echo "passed" > "$folder/verdict"
 }
 
-# at most four builds or runs at a time, each on one thread
+# the proof runs beside the builds, which keep their own count of jobs
 started=$(date +%s)
-running=0
-for folder in "$out"/m[0-9][0-9]; do
-  if [ "$running" -ge "$jobs" ]; then
-    wait -n || true
-    running=$((running - 1))
+proof_pid=
+proof_row=$(grep "^$proof_mutant :: " <<< "$builtin_table" || true)
+if [ -n "$proof_row" ] && grep -qxF "$proof_row" "$out/table"; then
+  "scripts/$proof.sh" > "$out/$proof.log" 2>&1 &
+  proof_pid=$!
+fi
+
+# at most four builds or runs at a time, each on one thread
+(
+  running=0
+  for folder in "$out"/m[0-9][0-9]; do
+    if [ "$running" -ge "$jobs" ]; then
+      wait -n || true
+      running=$((running - 1))
+    fi
+    mutant "$folder" &
+    running=$((running + 1))
+  done
+  wait
+)
+
+proof_status=none
+if [ -n "$proof_pid" ]; then
+  if wait "$proof_pid"; then
+    proof_status=pass
+  else
+    proof_status=fail
   fi
-  mutant "$folder" &
-  running=$((running + 1))
-done
-wait
+fi
 
 # table
 total=0
 caught=0
+proven=0
 failed_builds=0
 survivors=0
 baseline=$(cat "$out/m00/verdict" 2>/dev/null || echo "no verdict")
@@ -184,14 +209,23 @@ printf '%-4s %-36s %s\n' "0" "none (unmutated copy)" "$baseline"
 for folder in "$out"/m[0-9][0-9]; do
   [ "$(basename "$folder")" != m00 ] || continue
   number=$((10#${folder##*/m}))
+  description=$(cat "$folder/description")
   verdict=$(cat "$folder/verdict" 2>/dev/null || echo "no verdict")
   total=$((total + 1))
   case $verdict in
     caught*) caught=$((caught + 1)); result=$verdict ;;
-    passed) survivors=$((survivors + 1)); result=SURVIVED ;;
+    passed)
+      if [ "$description" = "$proof_mutant" ] && [ "$proof_status" = pass ]; then
+        proven=$((proven + 1))
+        result="proven by $proof"
+      else
+        survivors=$((survivors + 1))
+        result=SURVIVED
+      fi
+      ;;
     *) failed_builds=$((failed_builds + 1)); result="BUILD FAILED, see $folder/build.log" ;;
   esac
-  printf '%-4s %-36s %s\n' "$number" "$(cat "$folder/description")" "$result"
+  printf '%-4s %-36s %s\n' "$number" "$description" "$result"
 done
 echo "$((($(date +%s) - started))) s with $jobs jobs, runs: ${runs[*]}"
 status=0
@@ -199,6 +233,14 @@ if [ "$baseline" != passed ]; then
   echo "full_scale_mutants: ERROR the unmutated copy does not pass ($baseline)"
   status=1
 fi
+if [ "$proof_status" != none ]; then
+  echo
+  cat "$out/$proof.log"
+  if [ "$proof_status" != pass ]; then
+    echo "full_scale_mutants: ERROR $proof failed, see $out/$proof.log"
+    status=1
+  fi
+fi
 [ "$survivors" -eq 0 ] && [ "$failed_builds" -eq 0 ] || status=1
-echo "full_scale_mutants: $caught of $total caught"
+echo "full_scale_mutants: $caught of $total caught, $proven proven by $proof"
 exit $status
