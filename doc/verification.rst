@@ -740,9 +740,25 @@ The four took 66 s together.
 Misses
 ------
 
-No run fails on the RTL. The one mutant of the full-scale logic that no
-run catches is proven to change no output of the packer, as given under
-Full-scale proof. Three mutants of the sample FIFO survive
+One directed run fails on the RTL, and it is kept out of CI and of the
+sign-off's bench so that it stays visible without blocking them.
+``scripts/readout_restart_case.sh`` builds ``tb/misses/sbp_readout_restart_tb.sv``,
+which drives ``sbp_top`` at its ports. It writes ``MODE`` = 1 and
+``CHAIN_ENABLE`` = 0, starts, and takes the last beat of the first report
+at scheduler phase 13 by holding ``rpt_ready`` low for 9 cycles. The next
+report then sends its header and no data beat, and a STOP and a START
+leave the block in READOUT until a core reset. That breaks the Report
+stream rule of one header and 4,096 data beats a frame and the Frame states
+rule that a STOP in READOUT completes the report. With no chain enabled the
+sequencer may enter READOUT in the first cycle of ACQUIRE, before the read
+scheduler has cleared its column count, which still holds 1,024. The run
+passes with ``rpt_ready`` held high, and with the last beat taken at phase
+12 or 14, and the script exits 1 on the RTL. The defect was found during the
+work on the full-scale proof, after the RTL freeze, and it stands in
+``signoff/pending`` for the next functional change.
+
+The one mutant of the full-scale logic that no run catches is proven to
+change no output of the packer, as given under Full-scale proof. Three mutants of the sample FIFO survive
 the ``--seed 2`` draw, because under the clock rates and reset rules of the
 interface manual they change nothing at the ports of ``sbp_top``:
 
