@@ -313,3 +313,14 @@ test, named in its commit message, and CI runs coverage.
      - 0 router violations; DRC 0 on 203 of 1,015 windows
      - 3,343 (46 cells added, 10,965 nets rerouted); IR 1.38% VDD, 1.39% VSS; clock-pin slew 45.7 ps at TT; flat skew 78.0 ps
      - `release 1.1 <records/10_release_1_1.rst>`_
+   * - 26
+     - a52fce5
+     - top
+     - fresh router sessions on run 25's base (no edit), then the new functional ECO stage on that base in a scratch folder, with the sign-off's frozen, routing and clocks checks: all pass
+     -
+     -
+     -
+     - 0
+     - 0 router violations (1,447 after the first pass)
+     - 3,343 (46 cells added, 734 nets rerouted, 3 clock nets changed); clock-pin slew 43.8 ps at TT, the base's 43.8
+     - `fresh router <records/11_fresh_router.rst>`_

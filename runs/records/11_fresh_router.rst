@@ -99,3 +99,33 @@ new nets                               46              46
 clock nets with changed wires          331             3 (the flag's leaf
                                                        and two edge nets)
 =====================================  ==============  ==================
+
+The sign-off's frozen, routing and clocks checks were run on the result
+after ``flow/eco.tcl``'s swaps (one swap), and its clocks check on the base
+alone (``9_eco.odb`` as the final layout):
+
+=====================================  ==============  ==================
+sign-off figure                        release 1.1     stage as committed
+=====================================  ==============  ==================
+frozen, routing, clocks                PASS            PASS
+``nets_rerouted``                      10,965          734
+cells added, removed, moved, resized   46, 0, 0, 1     46, 0, 0, 1
+clock-pin slew at TT, the base 43.8    45.7 ps         43.8 ps (+0.006)
+clock skew                             63.5 ps         62.8 ps
+=====================================  ==============  ==================
+
+So run 25's base already had 43.8 ps of clock-pin slew at TT, against run
+22's 34.3 ps, and release 1.1's route added 1.9 ps to it. The base differs
+from run 22's top because the tree stage's mirroring moved to a session of
+its own in release 1.1. The stage's own count (``flow/wire_changes.py``,
+586 base nets and 46 new ones) compares wire paths, vias and the number of
+the router's patches, and is lower than the sign-off's 734, whose way of
+counting is its own.
+
+A last probe took the rule off the clock nets and the wires off the six
+edge nets, with no other edit, on ``9_eco.odb``: the first pass ended
+with 63 violations and the second with none, and the route stopped on
+nothing.
+
+Left open: the stage's list and the sign-off's count are not the same
+measure, and the probe does not name the nets of the 63 violations.
