@@ -506,7 +506,8 @@ whose synthesis (``eco_synth.v``) is only the equivalence reference.
   and writing it over the old one crashed the session
   (``dbITerm::setAccessPoint``).
 - New fill closes the gaps, and ``flow/wire_changes.py`` compares every
-  net's wires with the base's. The summary gives the count, the nets
+  net's wire paths, vias and number of the router's patches with the
+  base's. The summary gives the count, the nets
   outside the stage's list whose wires changed, and the clock nets that
   changed. The stage fails on a count that it cannot read and on a changed
   clock net other than the flag's leaf and the edge nets.
@@ -614,10 +615,12 @@ wires against special signal wiring and that attempt was dropped.
 On run 25's base the stage's list held 699 nets (132 of the patch, 562
 beside it, none with new guides and five at worker edges, the sixth being
 a neighbour already), the router's passes read 1,447, 98, 29, 1, 1 and 0
-violations, the wires of 583 base nets changed and 46 nets are new. Of the
-583, 14 lie outside the list, taken up by the router beside the patch, and
-three are clock nets: the flag's leaf (``clknet_leaf_2_core_clk_regs``)
-and the two edge nets.
+violations, the wires of 586 base nets changed and 46 nets are new. Of the
+base nets, 14 lie outside the list (counted on paths and vias), taken up
+by the router beside the patch, and three are clock nets: the flag's leaf
+(``clknet_leaf_2_core_clk_regs``) and the two edge nets. The sign-off's
+frozen check counted 734 nets rerouted, against 10,965 for release 1.1,
+and the top's clock-pin slew at TT stayed at the base's 43.8 ps.
 
 The top's sign-off holds the layout to the base under ``[frozen]`` (ports,
 placement, pins, pin order, outline, clock tree), with the flag's clock
