@@ -239,3 +239,70 @@ before its RTL and scripts were written.
        routing.
      - closed: the frozen check of run 25 passed with the flag as the one
        exception (46 cells added, 0 removed, 0 moved, 1 resized)
+
+Release 1.2 plan
+----------------
+
+Release 1.2 keeps release 1.1's design and settles its functional ECO's
+route, the flag's last mutant and the release build. The plan was read
+before the stage and the proofs were written, and each case below is
+answered by a test or a run. The ids are this plan's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - The neighbour list took up the clock leaves of the packer's flops
+       beside the patch, so a bound taken from it would pass clock
+       reroutes.
+     - high
+     - The neighbour list takes signal nets only, and the stage compares
+       every net's wires with the base and names the clock nets that
+       changed, failing on any but the flag's leaf and the nets that end a
+       wire on a pin at a first-pass worker edge.
+     - closed: run 27's stage named three changed clock nets, the
+       flag's leaf and the two edge nets, as run 26 did
+   * - R-2
+     - A bound copied from one build's count fails a correct rebuild or is
+       loose.
+     - medium
+     - The goal on ``nets_rerouted`` is the patch's 127 nets, 8 for the
+       most hold buffers that the stage adds, and an allowance of 850 for
+       the nets that the router must take up, set from run 25's base (602)
+       with room for a base that places the patch elsewhere: 985.
+     - closed: run 27's sign-off passed the goal with 732 (run 26:
+       734)
+   * - R-3
+     - The packer proof alone would assume what the frame sequencer must
+       show (no readout while a beat is untaken).
+     - high
+     - An assume-guarantee pair: ``header_order`` proves the property on
+       the sequencer, scheduler, lane and packer with free commands,
+       ``rpt_ready`` and resets, and ``flag_miter`` assumes only that
+       property.
+     - closed: ``scripts/full_scale_proof.sh`` in CI: both pass by
+       induction, and each fails on its bad input (CI of commit a057fe7)
+   * - R-4
+     - A fix in the route stage changes both levels' base.
+     - high
+     - The route stage keeps every rule of the kit (the spacing that a
+       fresh session reads is the tree's net rule on vias made without
+       it), so it stays as it is; the release record compares layouts
+       with run 25.
+     - closed: the release record compares run 27 with run 25 by
+       content checksums and figures; the top's base matched up to the
+       tree and diverged in the detailed router
+   * - R-5
+     - Run 25 kept no checksums.
+     - medium
+     - The release record keeps content checksums from now on
+       (``scripts/layout_checksums.py``) and states how it compares with
+       run 25.
+     - closed: the release record keeps run 27's checksums, and run
+       25's were computed from its build folder for the comparison

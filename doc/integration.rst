@@ -5,10 +5,33 @@ Integration
 It holds four copies of the partition ``sbp_part``, each fed by one receive
 chain, and the spine ``u_spine`` placed flat between them. The block has
 five clock inputs, five resets, a sample input for each partition, a command
-stream in, a report stream out and 24 scan chains. Release 1.1 is signed off
-at both levels in run 25 (a build from a fresh clone, whose stage inputs are
-those of commit 34ec79f), and every figure below is from that run unless it
-names another.
+stream in, a report stream out and 24 scan chains. Release 1.2 is signed off
+at both levels in run 27 (one ``make -j 2 signoff`` of commit 6b35853 in a
+fresh clone), and every figure below is from that run unless it names
+another.
+
+Release 1.2
+-----------
+
+Release 1.2 changes nothing at the ports, in the function or in the
+targets: it is release 1.1's design, built again by one ``make signoff``
+(run 27). Its views differ from release 1.1's as follows:
+
+- The partition's views are release 1.1's: the final DEF, GDS and SPEF
+  have the same content checksums, and the netlist, LEF and Liberty views
+  are the same bytes.
+- The top was laid out again from the same inputs. Up to its clock tree
+  it is release 1.1's, but the detailed route of its base came out a
+  little different, so every routed view of the top is a new file.
+- The functional ECO's route now takes up 732 nets of the top, against
+  10,965 in release 1.1, and changes the wires of three clock nets: the
+  flag's leaf and two packer clock nets that end a wire on a pin at an
+  edge of the router's first pass (physical design manual, A fresh router
+  session on the base). The cells, their places and the clock tree's
+  sinks are as in release 1.1.
+- The top's worst clock-pin slew at TT is 44.8 ps, and its timing, power
+  and drop are within a ps or a tenth of a mW of release 1.1's (Clocks and
+  Supply below give release 1.2's figures).
 
 Release 1.1
 -----------
@@ -82,7 +105,7 @@ every output                                        5 fF
 ==================================================  ======================================
 
 Every switching port has a buffer of its own inside the block. The
-sign-off of run 25 met every budget above with those buffers in the path,
+sign-off of run 27 met every budget above with those buffers in the path,
 and flat timing of the assembly put the worst sample input 24.5 ps inside
 its setup at SS.
 
@@ -110,20 +133,21 @@ the die centre, which drives four equal branches, one to each partition's
 ``core_clk`` pin. The spine's own tree is delayed to the partitions' mean
 arrival. Each ``smpN_clk`` runs from its pin to the partition's ``smp_clk``
 pin beside it, where a small tree serves the sample register and the FIFO
-write side. The clock report of run 25 gives these figures at SS, from the
+write side. The clock report of run 27 gives these figures at SS, from the
 pin:
 
 ==================  ====================  =========  ===========
 clock               insertion             skew       limits
 ==================  ====================  =========  ===========
-``core_clk``        389.4 to 467.4 ps     78.0 ps    600 ps,
+``core_clk``        389.4 to 467.7 ps     78.3 ps    600 ps,
                                                      100 ps
 ``smpN_clk``        101.2 to 118.2 ps     17.0 ps    600 ps
 ==================  ====================  =========  ===========
 
 Insertion to a memory counts its pin arrival plus the 80 ps inside it.
-The sign-off read a worst clock-pin slew of 45.7 ps at TT at the top (34.3 ps
-in run 22, before the ECO's reroute), against a limit of 60 ps.
+The sign-off read a worst clock-pin slew of 44.8 ps at TT at the top, at a
+lane buffer flop of the packer, against a limit of 60 ps (45.7 ps in
+release 1.1, 34.3 ps in release 1.0).
 
 ``make clock-reports`` gives these figures for each instance (``u_part0`` to
 ``u_part3`` and ``u_spine``) and each clock, in ``func`` and ``shift`` at SS,
@@ -135,15 +159,15 @@ across the core domain against the 600 ps and 100 ps limits. It writes a
 table for each mode and corner under ``build/checks/final/clock_instances``;
 the verification manual (Clock reports) gives the method. The clocks do not
 change with the mode, so ``shift`` gives the figures of ``func``. Across the
-core domain, run 25 reads:
+core domain, run 27 reads:
 
 ======  ==========================  ========  ==================================
 corner  insertion, flops and        skew      worst clock-pin slew
         memory pins
 ======  ==========================  ========  ==================================
-SS      389.4 to 467.4 ps           78.0 ps   62.3 ps, a memory clock pin
-TT      312.2 to 380.1 ps           67.8 ps   56.6 ps, ``u_fifo/smp_live_prev``
-FF      271.1 to 339.6 ps           68.6 ps   56.5 ps, ``u_fifo/smp_live_prev``
+SS      389.4 to 467.7 ps           78.3 ps   62.3 ps, a memory clock pin
+TT      312.3 to 380.2 ps           67.9 ps   56.6 ps, ``u_fifo/smp_live_prev``
+FF      271.4 to 339.7 ps           68.3 ps   56.5 ps, ``u_fifo/smp_live_prev``
 ======  ==========================  ========  ==================================
 
 In ``shift`` every clock, the sample clocks included, runs at a period of
@@ -201,11 +225,11 @@ top bits             chain                       clock         flops         at
 23                   spine                       ``core_clk``  945           inverted
 ===================  ==========================  ============  ============  ===========
 
-The lengths are those traced from the netlists of run 25, as the
+The lengths are those traced from the netlists of run 27, as the
 verification manual (Scan shift) describes. The ECO of release 1.1 put the
 flag register into chain 22 between ``rpt_valid_q`` and ``skid_valid_q``,
 so that chain grew from 948 to 949 flops and its polarity at ``scan_out``
-turned from true to inverted; the other chains are as in run 22. In run 25
+turned from true to inverted; the other chains are as in run 22. In run 27
 the shift check passed 64 bits through all 24 chains in 1,606 cycles, the
 longest chain plus 64.
 
@@ -253,10 +277,10 @@ tree's skew. Mirroring changes no electrical view, and the MX and R180
 copies sit 24 nm above the 8.64 um grid, so their mirrored M4 pins land on
 the top's tracks as the R0 and MY copies' do. The floorplan check tests
 every pin in every orientation, as the physical design manual (Partition
-pins) gives. In run 25 flat timing of the assembly put the
+pins) gives. In run 27 flat timing of the assembly put the
 worst sample inputs of the four copies between 24.5 and 24.9 ps of setup
 slack at SS, and the sign-off of the top, with the partition as its Liberty
-view, met setup by 22.7 ps and hold by 6.1 ps.
+view, met setup by 21.8 ps and hold by 6.2 ps.
 
 Supply
 ------
@@ -277,18 +301,18 @@ bumps                                63 VDD, 56 VSS
 ===================================  ===============================================
 
 The static drop limit of 3% a rail is shared as 1% for the partition and 2%
-for the top. The drop of each level was measured by the sign-off of run 25
-(the same figures as run 22):
+for the top. The drop of each level was measured by the sign-off of run 27
+(within 0.01 mV of runs 22 and 25):
 
 ==================  ======  ======================  ======================
 level               share   VDD                     VSS
 ==================  ======  ======================  ======================
 partition           1%      0.96%                   0.95%
-top                 2%      1.38% (8.70 mV)         1.39% (8.78 mV)
+top                 2%      1.38% (8.69 mV)         1.39% (8.77 mV)
 sum                 3%      2.34%                   2.34%
 ==================  ======  ======================  ======================
 
-The top's grid was aimed at 1.7%, and run 25 leaves 0.6 points of its share
+The top's grid was aimed at 1.7%, and run 27 leaves 0.6 points of its share
 for later changes. The figures rest on the array above. A sparser array or
 smaller pads call for the analysis again, as the physical design manual
 (Power grid) derives.
@@ -364,30 +388,34 @@ The views leave these things out:
 Open items
 ----------
 
-Nothing of the sign-off or of the hand-off is open. Release 1.1 is run 25:
-a build from a fresh clone in an empty build folder, with the stage inputs
-of commit 34ec79f, ended in ``SIGNOFF PASS`` for ``sbp_part`` (28 checks)
-and ``sbp_top`` (30 checks, the frozen check of the ECO among them), every
-own check passed (12 of 12), and no item of the sign-off is pending; the
-two rows in ``signoff/pending`` are the project's own (the ECO's route and
-the surviving mutant below). These weaknesses are known:
+Nothing of the sign-off or of the hand-off is open. Release 1.2 is run 27:
+one ``make -j 2 signoff`` of commit 6b35853 in a fresh clone with an empty
+build folder ended in ``SIGNOFF PASS`` for ``sbp_part`` (28 checks) and
+``sbp_top`` (30 checks, the frozen check and the goal on the ECO's
+rerouted nets among them), every own check passed (12 of 12), and the
+sign-off with ``--release`` passed at both levels. The one row in
+``signoff/pending`` is the project's own. These weaknesses are known:
 
-- The ECO's detailed route rerouted 10,965 nets of the top, not only the
-  nets around the patch; the cells, their places and the clock tree are
-  the base's, but the wires are not. The top's clock-pin slew at TT rose
-  from 34.3 ps (run 22) to 45.7 ps with it, against a limit of 60 ps.
-- One mutant of the new flag's logic survives the project's own draw of
-  those mutants (68 of 69). It counts a beat when offered instead of when
-  taken, which by reasoning changes no header; no proof was made.
-- The flow repeated on one machine (a second build of the partition gave
-  the same layout). A build on another machine was not tried.
+- With ``CHAIN_ENABLE`` = 0 and ``MODE`` = 1, a report whose last beat is
+  taken at scheduler phase 13 is followed by a report of a header and no
+  data beats, and the block stays in READOUT until a core reset
+  (verification manual, Misses). Firmware that enables at least one chain
+  does not meet it; the RTL is unchanged in this release.
+- The ECO's route changed the wires of 15 base nets beside the patch that
+  are not in the stage's list, and of two packer clock nets besides the
+  flag's leaf, which end a wire on a pin at an edge of the router's first
+  pass and are routed again. The cells, their places and the clock tree's
+  sinks are release 1.0's.
+- The flow repeated the partition exactly, but the top's detailed route
+  came out different from release 1.1's at the same thread count, so the
+  top's routed views are new files. Only one machine was used.
 - One mutant of the partition's draw survives. It changes the reset value
   of one bit of the read-pointer synchronizer in the sample FIFO, and CI
   proves that it changes no output.
-- The ``--seed 2`` draws of release 1.0 leave three mutants of the sample
-  FIFO at the top and one in the partition (besides the window's
-  ``pending_q`` reset mutant, which CI proves to change no output). The
-  FIFO's unit bench catches all three.
+- The ``--seed 2`` draws leave three mutants of the sample FIFO at the top
+  and one in the partition (besides the window's ``pending_q`` reset
+  mutant, which CI proves to change no output), the same on release 1.2
+  as on release 1.0. The FIFO's unit bench catches all three.
 - The memories have no layout and only typical views, as the hand-off
   views above leave them. The sign-off's DRC runs on a draw of windows,
   203 of the top's 1,015 and 42 of the partition's 208.
@@ -395,4 +423,4 @@ the surviving mutant below). These weaknesses are known:
   partition through the M6 pins of its abstract, so a change of those pins
   calls for the top's analysis again.
 - The top's tree delays early leaves of the spine by a BUFx4 each (28 in
-  run 25), which costs clock power.
+  run 27), which costs clock power.

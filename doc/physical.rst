@@ -620,7 +620,11 @@ base nets, 14 lie outside the list (counted on paths and vias), taken up
 by the router beside the patch, and three are clock nets: the flag's leaf
 (``clknet_leaf_2_core_clk_regs``) and the two edge nets. The sign-off's
 frozen check counted 734 nets rerouted, against 10,965 for release 1.1,
-and the top's clock-pin slew at TT stayed at the base's 43.8 ps.
+and the top's clock-pin slew at TT stayed at the base's 43.8 ps. Release
+1.2's own build (run 27), on a base whose detailed route came out a little
+different, listed 700 nets (six at worker edges), changed the wires of 584
+base nets (15 outside the list) and the same three clock nets, and its
+sign-off counted 732 against the goal of 985.
 
 The top's sign-off holds the layout to the base under ``[frozen]`` (ports,
 placement, pins, pin order, outline, clock tree), with the flag's clock

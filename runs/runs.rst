@@ -8,7 +8,7 @@ any hold repair and only show what the repair will face. Memory timing rests
 on the kit's typical-only views with a 10% derate, so every timing figure
 here is an estimate. Overflow is the placer's routability estimate until
 global routing has run. The pictures in this folder are written by
-``make images`` from the databases and GDS of run 25: the placement of each
+``make images`` from the databases and GDS of run 27: the placement of each
 level coloured by unit (``sbp_part_place.png``, ``sbp_top_place.png``,
 by ``flow/place_image.tcl`` and ``flow/place_image.py``) and the routed
 layout of each level from its final GDS, with the partition's layout merged
@@ -324,3 +324,14 @@ test, named in its commit message, and CI runs coverage.
      - 0 router violations (1,447 after the first pass)
      - 3,343 (46 cells added, 734 nets rerouted, 3 clock nets changed); clock-pin slew 43.8 ps at TT, the base's 43.8
      - `fresh router <records/11_fresh_router.rst>`_
+   * - 27
+     - 6b35853
+     - both
+     - release 1.2: fresh clone, empty build folder, one make -j 2 signoff (2 h 02 min); SIGNOFF PASS sbp_part (28 checks), SIGNOFF PASS sbp_top (30 checks, frozen and goals among them), own checks 12 of 12; --release at both levels PASS (29, 31); make views, make clock-reports, make images; --seed 2 mutants and DRC review draws of both levels
+     - +21.8
+     - 0
+     - +6.2
+     - 0
+     - 0 router violations; DRC 0 on 203 of 1,015 windows
+     - 3,343 (46 cells added, 732 nets rerouted under a goal of 985, 3 clock nets changed); IR 1.38% VDD, 1.39% VSS; clock-pin slew 44.8 ps at TT; flat skew 78.3 ps
+     - `release 1.2 <records/12_release_1_2.rst>`_

@@ -22,11 +22,11 @@ sbp_top,die_area_um2,97305.8
 sbp_top,excepted_endpoints,98
 sbp_top,exceptions,7
 sbp_top,frame_lane_cycles,16436
-sbp_top,hold_slack_ns,0.006117
+sbp_top,hold_slack_ns,0.006157
 sbp_top,max_delays_ns,10.941
 sbp_top,period_ns,0.941
-sbp_top,power_mw,389.305
-sbp_top,setup_slack_ns,0.022688
+sbp_top,power_mw,389.301
+sbp_top,setup_slack_ns,0.021807
 sbp_top,synth_cells,19966
 sbp_top,timed_endpoints,16142
-sbp_top,wire_length_um,124976
+sbp_top,wire_length_um,124940

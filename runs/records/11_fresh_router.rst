@@ -93,7 +93,7 @@ nets in the stage's list               770             699 (132 + 562 +
                                                        0 + 5)
 router passes, violations              see run 25      1,447, 98, 29, 1,
                                                        1, 0
-base nets with changed wires           10,749          583
+base nets with changed wires           10,827          586
 of them outside the stage's list       (no list)       14
 new nets                               46              46
 clock nets with changed wires          331             3 (the flag's leaf
