@@ -535,16 +535,16 @@ makes the vias at a pin to the default rule, and the database keeps them
 on wire paths without a rule, while the rest of each net is written with
 its rule. A fresh router applies the net's rule to every shape of the net.
 
-=============================  =====  ==========  =========  =========
-access via, base               layer  to rail     kit rule   net rule
-=============================  =====  ==========  =========  =========
-``clknet_pin_core_clk2011``    M2     27 nm, VDD  18 nm      36 nm
-at (159.741, 1.845)            M1     25 nm, VDD  18 nm      36 nm
-``clknet_pin_core_clk2011``    M1     25 nm, VSS  18 nm      36 nm
+================================  =====  ==========  =========  ========
+access via, base                  layer  to rail     kit rule   net rule
+================================  =====  ==========  =========  ========
+``clknet_pin_core_clk2011``       M2     27 nm, VDD  18 nm      36 nm
+at (159.741, 1.845)               M1     25 nm, VDD  18 nm      36 nm
+``clknet_pin_core_clk2011``       M1     25 nm, VSS  18 nm      36 nm
 at (161.649, 35.685)
-``u_spine/g_lane[0].u_lane/``  M1     25 nm, VSS  18 nm      36 nm
+``u_spine/g_lane[0].u_lane/``     M1     25 nm, VSS  18 nm      36 nm
 ``gclk`` at (175.437, 149.085)
-=============================  =====  ==========  =========  =========
+================================  =====  ==========  =========  ========
 
 Of the access vias of those 103 nets, 404 shapes lie closer to a rail than
 the net's rule (180 on M1 at 25 nm, 224 on M2 at 27 nm) and none closer
