@@ -9,7 +9,7 @@ RTL or target.
 The build
 ---------
 
-Commit 6b35853 was cloned afresh into ``/work/release5``, with ``build/``
+Commit 6b35853 was cloned afresh into a new folder, with ``build/``
 a link to an empty folder, and ``make -j 2 signoff`` ran once, from 13:41:56
 to 15:43:30 (2 h 02 min), with no pull and no step by hand. The machine
 has 15 CPUs (AMD EPYC) and 47 GiB of memory, and every OpenROAD session ran
