@@ -222,6 +222,12 @@ every chain of ``CHAIN_ENABLE`` holds 16 complete bursts, and READOUT ends
 when the last beat of the report is taken. A chain left out of
 ``CHAIN_ENABLE`` is not waited for and its beams are reported as zero.
 
+A frame with no chain in ``CHAIN_ENABLE`` acquires nothing. Its ACQUIRE
+ends within 16 ``core_clk`` cycles of the frame start, and its READOUT sends
+a whole report: a header with CHAINS 0 and 4,096 data beats of zero, the
+last with ``rpt_last``. With ``MODE`` = 1 such frames follow one another,
+whenever the previous report's last beat is taken, until a STOP.
+
 ==========  ==================  ===========================================
 command     in state            outcome
 ==========  ==================  ===========================================
