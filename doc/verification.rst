@@ -741,6 +741,77 @@ flag_miter, mutant 56      fails at step 8      2 s
 
 The four took 66 s together.
 
+Readout restart
+---------------
+
+Cause
+^^^^^
+
+The sequencer enters READOUT from ACQUIRE with ``readout_enter``, which is
+high in a cycle of ACQUIRE at a group boundary (scheduler phase 15) once
+every enabled chain holds 16 bursts. The read scheduler walks the 1,024
+columns with ``column_q``, which it increments on each issued group and
+clears only in a cycle in which neither ``readout`` nor ``readout_enter`` is
+high. At the end of a report ``column_q`` holds 1,024.
+
+With ``MODE`` = 1 the packer raises ``frame_done`` in the cycle after the
+last beat is taken, and the sequencer goes from READOUT to ACQUIRE in the
+next cycle. With at least one chain enabled, ACQUIRE lasts at least the 15
+cycles of the settle window, in which ``column_q`` is cleared. With
+``CHAIN_ENABLE`` = 0 the settle window does not apply, so ``readout_enter``
+rises at the first group boundary of ACQUIRE. When the last beat is taken at
+phase 13, ``frame_done`` is high at phase 14 and the first cycle of ACQUIRE
+is at phase 15, so ``readout_enter`` is high in the only cycle that could
+have cleared the count. ``group_issue`` then compares 1,024 with 1,024 and
+never issues a group, the packer sends the header and waits for data beats
+that never come, ``frame_done`` never rises, and a STOP stays pending in
+READOUT until a core reset. At phase 12 the first ACQUIRE cycle is at phase
+14 and clears the count, and at phase 14 it is at phase 0. With
+``rpt_ready`` held high the last beat of a report is always taken at phase 4,
+because every group is issued at a group boundary and the lane and packer
+latencies are fixed, so only a stall of 9 cycles (or 9 plus a multiple of
+16) on the last beat reaches phase 13.
+
+The sequencer's early READOUT follows the interface manual (Frame states):
+with no chain enabled nothing is waited for. The fault lies in the read
+scheduler, whose column walk relies on a cycle outside READOUT between two
+readouts, and the fix is there: a readout's walk starts at column 0 in its
+``readout_enter`` cycle, whatever ``column_q`` holds.
+
+Class
+^^^^^
+
+The defect is one of a class: a state entered before a unit that it
+depends on has finished the previous frame. Each transition that can occur
+within the first cycles after a frame start or the end of a report is
+listed below with the units that it assumes idle. The cycles were read from
+the RTL of the sequencer, scheduler, lane and packer.
+
+=====================================  ===========================  ===========================================================
+transition                             assumes idle or cleared      holds because
+=====================================  ===========================  ===========================================================
+START in IDLE, then READOUT            scheduler column count,      the IDLE cycle between the previous READOUT and the START
+                                       packer, lane                 clears the count; the packer ended on ``frame_done``
+MODE 1 restart, one chain or all       scheduler column count       the settle window keeps ACQUIRE for 15 cycles or more
+MODE 1 restart, ``CHAIN_ENABLE`` 0     scheduler column count       fails when the first ACQUIRE cycle is at phase 15
+STOP in ACQUIRE                        history, sample FIFOs        ``cfg_release`` empties the histories, IDLE next cycle
+STOP in READOUT, or with               packer, scheduler            the report ends on ``frame_done``; ``restart`` is low, so
+``frame_done``                                                      IDLE follows, then the START case above
+CLEAR                                  histories                    marks backgrounds at the next frame start only
+``MODE`` or ``CHAIN_ENABLE`` written   configuration                staged values take effect at the frame start, and the
+                                                                    header's CHAINS is the frame's value
+settle window                          partition status             ``sts_full`` is ignored for 15 cycles after a frame start
+``group_boundary``                     scheduler phase              the phase counter free-runs from core reset
+``frame_done``                         packer credit, beat count    the credit clears on ``frame_done``, the beat count on
+                                                                    ``readout_start``
+core reset                             every unit                   every register of the spine is reset
+=====================================  ===========================  ===========================================================
+
+Only the MODE 1 restart with no chain enabled fails, at one phase of the
+last beat in 16. The packer's output and skid registers are empty at
+``readout_start`` in every case (Full-scale proof), and the lane's input is
+idle, since its last column was fed before the last beat was taken.
+
 Misses
 ------
 
