@@ -84,21 +84,34 @@ part-abstract: part-place
 top_orfs := $(CURDIR)/$(TOP)/orfs
 partition_views := $(PART)/sbp_part.lef $(PART)/sbp_part_ss.lib $(PART)/sbp_part_tt.lib $(PART)/sbp_part_ff.lib
 
-# release 1.0's RTL, which the top is laid out from before the functional
-# ECO: the committed change reversed on a copy of rtl/. A missing patch or
-# one that does not reverse cleanly stops the build
-ECO_PATCH := eco/full_scale.patch
+# the frozen design's RTL, which the top is laid out from before the
+# functional ECOs, synthesized from a copy of rtl/ in the folder that
+# release 1.0 to 1.2 used, so that the netlist names the same sources
 BASE_RTL := $(BUILD)/base_rtl
 BASE_JSON := $(BASE_RTL)/sbp_top.json
 base_rtl_files = $(addprefix $(BASE_RTL)/,$(call rtl_files,$(TOP_JSON)))
-.PHONY: base-rtl top-eco-synth
+.PHONY: base-rtl top-eco-synth eco-trees
 base-rtl:
 	$(STAGE) $(BUILD)/base_rtl.hash $(BASE_JSON) \
-	  $(ECO_PATCH) $(TOP_JSON) $(call rtl_files,$(TOP_JSON)) -- \
+	  $(TOP_JSON) $(call rtl_files,$(TOP_JSON)) -- \
 	  bash -c "rm -rf $(BASE_RTL) && mkdir -p $(BASE_RTL) && cp -r rtl $(BASE_RTL)/rtl && \
-	    patch --reverse --forward --strip=1 --no-backup-if-mismatch --reject-file=- \
-	      --directory=$(BASE_RTL) --input=$(CURDIR)/$(ECO_PATCH) && \
 	    jq '.files |= map(\"$(BASE_RTL)/\" + .)' $(TOP_JSON) > $(BASE_JSON)"
+
+# the late changes, each one patch of RTL, model, bench, cases and design
+# files, applied in order to a copy of the frozen sources; a patch that does
+# not apply exactly stops the build. The delivered design takes them all,
+# release 1.2's function the first alone
+ECO_PATCHES := eco/full_scale.patch
+ECO_TREES := build/eco
+DELIVERED := $(ECO_TREES)/delivered
+frozen_sources := $(shell find rtl tb model designs tests/cases -type f | LC_ALL=C sort)
+eco-trees:
+	@$(STAGE) $(ECO_TREES)/full_scale.hash $(ECO_TREES)/full_scale/sbp_top.json \
+	  $(frozen_sources) eco/full_scale.patch flow/eco_tree.sh -- \
+	  flow/eco_tree.sh $(ECO_TREES)/full_scale eco/full_scale.patch
+	@$(STAGE) $(ECO_TREES)/delivered.hash $(DELIVERED)/sbp_top.json \
+	  $(frozen_sources) $(ECO_PATCHES) flow/eco_tree.sh -- \
+	  flow/eco_tree.sh $(DELIVERED) $(ECO_PATCHES)
 
 top-synth: base-rtl
 	$(STAGE) $(TOP)/1_synth.hash $(TOP)/1_synth.v \
@@ -108,13 +121,14 @@ top-synth: base-rtl
 	    cp $(top_orfs)/results/asap7/sbp_top/base/1_2_yosys.v $(TOP)/1_synth.v && \
 	    cp $(top_orfs)/reports/asap7/sbp_top/base/synth_stat.txt $(TOP)/synth_stat.txt"
 
-# release 1.1's RTL synthesized the same way, never laid out: the reference
-# that the sign-off's equivalence compares the ECO's layout with
+# the delivered RTL synthesized the same way, never laid out: the reference
+# that the sign-off's equivalence compares the ECOs' layout with. The tree's
+# stamp stands for its sources, whose list exists only once it is written
 top_eco_orfs := $(CURDIR)/$(TOP)/eco_orfs
-top-eco-synth:
+top-eco-synth: eco-trees
 	$(STAGE) $(TOP)/eco_synth.hash $(TOP)/eco_synth.v \
-	  $(TOP_JSON) $(call rtl_files,$(TOP_JSON)) flow/sbp_top/config.mk -- \
-	  bash -c "$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sbp_top/config.mk DESIGN_JSON=$(abspath $(TOP_JSON)) \
+	  $(ECO_TREES)/delivered.hash flow/sbp_top/config.mk -- \
+	  bash -c "$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sbp_top/config.mk DESIGN_JSON=$(abspath $(DELIVERED)/sbp_top.json) \
 	    WORK_HOME=$(top_eco_orfs) clean_synth do-yosys-canonicalize do-yosys && \
 	    cp $(top_eco_orfs)/results/asap7/sbp_top/base/1_2_yosys.v $(TOP)/eco_synth.v && \
 	    cp $(top_eco_orfs)/reports/asap7/sbp_top/base/synth_stat.txt $(TOP)/eco_synth_stat.txt"
@@ -137,10 +151,10 @@ top-place: top-gpl
 # checks
 # early sign-off of the partition on its placed database and of the top on
 # its netlist
-early: part-gpl top-synth
+early: part-gpl top-synth eco-trees
 	status=0; \
 	signoff run signoff/sbp_part.toml --early $(PART)/5_gpl.odb || status=1; \
-	signoff run signoff/sbp_top.toml --early $(TOP)/1_synth.v || status=1; \
+	signoff run signoff/sbp_top_base.toml --early $(TOP)/1_synth.v || status=1; \
 	exit $$status
 
 # the floorplan and scan targets, on the global placement of each level named
@@ -201,12 +215,13 @@ cell_lefs := $(platform)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(platform)/lef/fakeram_256x64.lef $(platform)/lef/fakeregfile_64x64.lef
 cell_gds := $(foreach vt,R L SL,$(platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# a fourth argument streams another database than final
 define stream_stage
-$(STAGE) $(BUILD)/$(1)/9_stream.hash $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.def flow/stream.py $(2) $(3) -- \
+$(STAGE) $(BUILD)/$(1)/9_stream$(if $(4),_$(4)).hash $(BUILD)/$(1)/$(or $(4),final).gds $(BUILD)/$(1)/$(or $(4),final).def flow/stream.py $(2) $(3) -- \
   bash -o pipefail -c "klayout -zz -r flow/stream.py -rd tech=$(platform)/KLayout/asap7.lyt \
-    -rd lefs='$(cell_lefs) $(2)' -rd def_file=$(BUILD)/$(1)/final.def -rd top=$(1) \
-    -rd merge='$(cell_gds) $(3)' -rd allow_empty='fake.*' -rd gds=$(BUILD)/$(1)/final.gds \
-    2>&1 | tee $(BUILD)/$(1)/9_stream.log"
+    -rd lefs='$(cell_lefs) $(2)' -rd def_file=$(BUILD)/$(1)/$(or $(4),final).def -rd top=$(1) \
+    -rd merge='$(cell_gds) $(3)' -rd allow_empty='fake.*' -rd gds=$(BUILD)/$(1)/$(or $(4),final).gds \
+    2>&1 | tee $(BUILD)/$(1)/9_stream$(if $(4),_$(4)).log"
 endef
 
 part-final: part-route
@@ -238,6 +253,11 @@ top-eco: top-route
 
 top-final: top-eco part-final
 	$(call stream_stage,sbp_top,$(abspath $(PART)/sbp_part.lef),$(abspath $(PART)/final.gds))
+
+# the frozen design's top as routed, before the functional ECOs
+.PHONY: base-final
+base-final: top-route part-final
+	$(call stream_stage,sbp_top,$(abspath $(PART)/sbp_part.lef),$(abspath $(PART)/final.gds),9_eco)
 
 top-views: top-eco
 	$(call view_stage,sbp_top,ss,final,$(TOP),10_views)
@@ -310,27 +330,33 @@ clock-reports:
 	exit $$status
 
 # every level from its sources to GDS, then the sign-off command on the
-# partition and the top, with --record, and the project's own checks. With
-# make -j 2 the partition's run starts once its own views are written, beside
-# the top's flow. Each run's log is kept, all three run, and the target fails
-# unless both logs end in SIGNOFF PASS and the own checks pass
+# partition, the frozen design's top (sbp_top_base) and the delivered top
+# (sbp_top), with --record, and the project's own checks. With make -j 2 the
+# partition's run starts once its own views are written, beside the top's
+# flow, and the frozen top's once the base is routed, beside the ECOs. The
+# tops' runs read the partition's. Each run's log is kept, all four steps
+# run, and the target fails unless every log ends in SIGNOFF PASS and the own
+# checks pass
 SIGNOFF_PART_THREADS ?= 4
-.PHONY: signoff-part signoff-top
-signoff-part: part-final part-views
+.PHONY: signoff-part signoff-top signoff-base
+signoff-part: part-final part-views eco-trees
 	signoff run signoff/sbp_part.toml -j $(SIGNOFF_PART_THREADS) --record 2>&1 | tee $(BUILD)/signoff_part.log || true
-signoff-top: views top-eco-synth
+signoff-base: base-final top-synth eco-trees signoff-part
+	signoff run signoff/sbp_top_base.toml -j $(NUM_CORES) --record 2>&1 | tee $(BUILD)/signoff_top_base.log || true
+signoff-top: views top-eco-synth signoff-part
 	signoff run signoff/sbp_top.toml -j $(NUM_CORES) --record 2>&1 | tee $(BUILD)/signoff_top.log || true
-signoff: signoff-part signoff-top
+signoff: signoff-part signoff-base signoff-top
 	status=0; \
 	scripts/own_checks.sh || status=1; \
-	for level in part top; do \
+	for level in part top_base top; do \
 	  tail -n 1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || { echo "signoff: sbp_$$level is not SIGNOFF PASS"; status=1; }; \
 	done; \
 	exit $$status
 
 # the release bars on the layouts that make signoff built, which it does not
-# rebuild: both levels side by side, each with its own output folder under
-# build/release and its log, failing unless both end in SIGNOFF PASS
+# rebuild: the partition beside the delivered top, then the frozen top, each
+# with its own output folder under build/release and its log, failing unless
+# every one ends in SIGNOFF PASS
 RELEASE ?= build/release
 .PHONY: release-check
 release-check:
@@ -338,8 +364,9 @@ release-check:
 	signoff run signoff/sbp_part.toml -j $(SIGNOFF_PART_THREADS) --release --out $(RELEASE)/sbp_part >$(RELEASE)/sbp_part.log 2>&1 & \
 	signoff run signoff/sbp_top.toml -j $(NUM_CORES) --release --out $(RELEASE)/sbp_top >$(RELEASE)/sbp_top.log 2>&1; \
 	wait; \
+	signoff run signoff/sbp_top_base.toml -j $(NUM_CORES) --release --out $(RELEASE)/sbp_top_base >$(RELEASE)/sbp_top_base.log 2>&1; \
 	status=0; \
-	for level in sbp_part sbp_top; do \
+	for level in sbp_part sbp_top sbp_top_base; do \
 	  echo "$$level: $$(tail -n 1 $(RELEASE)/$$level.log)"; \
 	  tail -n 1 $(RELEASE)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \

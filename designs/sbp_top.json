@@ -98,12 +98,12 @@
    "+test=workload +case=tests/cases/workload +figures",
    "+test=window_edges +case=tests/cases/window_edges +seed=2",
    "+test=window_lanes +case=tests/cases/window_lanes +seed=3",
-   "+test=full_scale +case=tests/cases/full_scale +seed=4 +hold=200",
+   "+test=full_scale +case=tests/cases/full_scale +seed=4",
    "+test=commands +case=tests/cases/commands +gaps=3 +seed=5",
    "+test=quiet_chain +case=tests/cases/quiet_chain +seed=6",
    "+test=continuous +case=tests/cases/continuous +seed=7",
    "+test=backpressure +case=tests/cases/continuous +backpressure=60 +stall=32 +seed=8",
-   "+test=reset_core +case=tests/cases/reset_core +seed=9 +hold=200",
+   "+test=reset_core +case=tests/cases/reset_core +seed=9",
    "+test=reset_sample +case=tests/cases/reset_sample +seed=10",
    "+test=reset_all +case=tests/cases/reset_all +seed=11",
    "+test=reload +case=tests/cases/reload +seed=12"

@@ -139,17 +139,6 @@ def idle_phase(commands=(), beats=0, quiet=0):
     return model.Phase(commands, None, beats, quiet)
 
 
-def marker_phase(words):
-    # a marker on every word of every chain, with quiet words around them
-    streams = []
-    for _ in range(model.CHAINS):
-        bits = np.zeros(words + 2 * model.EVENT_GUARD, dtype=np.int64)
-        bits[model.EVENT_GUARD: model.EVENT_GUARD + words] = 1
-        zero = np.zeros((len(bits), model.CHIPS_PER_WORD), dtype=np.int64)
-        streams.append(model.ChainStream(bits, zero, zero))
-    return model.Phase((), streams)
-
-
 FULL_REPORT = model.FULL_REPORT
 
 
@@ -260,63 +249,7 @@ def case_full_scale(generator):
     commands = model.write_packet(model.MAGNITUDE_SHIFT, 3) + model.start_packet()
     phases.append(frame_phase(generator, [schedule(16, loads=False)] * 4, always, 0.5, commands,
                               FULL_REPORT, 200))
-
-    # FULL_SCALE frames
-    # at MAGNITUDE_SHIFT 0, with the clutter filter taking the difference of successive bursts, a tone of 24
-    # clips its own bin while the weak scene stays below 65535, so each report reaches full scale only in the
-    # lane of its tones
-    weak = [scene(generator, offset, static=(8,), moving=(5, 3)) for _ in range(model.CHAINS)]
-    lane1 = [weak[chain] + [Reflector(chain, offset + 10 + 12 * chain, 24, 5.0),
-                            Reflector((chain + 2) % 4, offset + 40 + 5 * chain, 24, -7.0)]
-             for chain in range(model.CHAINS)]
-    lane2 = [weak[chain] + [Reflector((chain + 1) % 4, offset + 20 + 9 * chain, 24, 6.0),
-                            Reflector((chain + 3) % 4, offset + 50 - 7 * chain, 24, -6.0)]
-             for chain in range(model.CHAINS)]
-    first_beat = [weak[0] + [Reflector(0, offset, 24, 3.0)]] + weak[1:]
-    last_beat = weak[:3] + [weak[3] + [Reflector(3, offset + model.TAPS - 1, 24, -4.0)]]
-    # markers in IDLE saturate DROPS in the next header at 0xFFFF, which that header's own take must not
-    # count as a bin at full scale
-    phases.append(marker_phase(0x10000 // model.CHAINS))
-    commands = model.write_packet(model.CLUTTER_SHIFT, 0, 0) + model.clear_packet() + model.start_packet()
-    phases.append(frame_phase(generator, [schedule(16)] * 4, weak, 0.5, commands, FULL_REPORT, 64))
-    for scenes in (lane1, first_beat, lane2, last_beat, weak, weak):
-        phases.append(frame_phase(generator, [schedule(16, loads=False)] * 4, scenes, 0.5, model.start_packet(),
-                                  FULL_REPORT, 64))
-    phases[-1].quiet = 200
     return phases
-
-
-# per report of full_scale: the data beats that reach 65535 (those listed, some or none) and their lanes
-FULL_SCALE_GOALS = (
-    ("none", ()), ("some", None), ("none", ()), ("some", (1,)), ([0], (3,)), ("some", (2,)),
-    ([model.DATA_BEATS - 1], (0,)), ("none", ()), ("none", ()),
-)
-
-
-def full_scale_misses(device):
-    if len(device.reports) != len(FULL_SCALE_GOALS):
-        return [f"{len(device.reports)} reports, {len(FULL_SCALE_GOALS)} planned"]
-    misses = []
-    flag = False
-    for index, (report, (goal, lanes)) in enumerate(zip(device.reports, FULL_SCALE_GOALS)):
-        if report["full_scale"] != flag:
-            misses.append(f"header {index} has FULL_SCALE {int(report['full_scale'])}")
-        beats = model.data_beats(report["columns"], report["shift"])
-        found = [number for number, beat in enumerate(beats) if model.full_scale_beat(beat)]
-        reached = sorted({lane for number in found for lane in range(4)
-                          if beats[number] >> (16 * lane) & 0xFFFF == 0xFFFF})
-        if goal == "some":
-            wrong = not found
-        else:
-            wrong = found != ([] if goal == "none" else goal)
-        if wrong:
-            misses.append(f"report {index} reaches 65535 in {len(found)} beats {found[:3]}")
-        if lanes is not None and found and reached != list(lanes):
-            misses.append(f"report {index} reaches 65535 in lanes {reached}")
-        flag = bool(found)
-    if device.reports[2]["drops"] != 0xFFFF:
-        misses.append(f"header 2 has DROPS {device.reports[2]['drops']:#x}")
-    return misses
 
 
 def case_commands(generator):
@@ -407,11 +340,8 @@ def case_continuous(generator):
 def case_reset_core(generator):
     offset = 12
     scenes = [scene(generator, offset) for _ in range(model.CHAINS)]
-    # two tones clip at MAGNITUDE_SHIFT 0 in data beats 128 and 334, well before the reset
-    clipped = ([scenes[0] + [Reflector(0, offset + 2, 24, 3.0)], scenes[1] + [Reflector(2, offset + 5, 24, -5.0)]]
-               + scenes[2:])
-    commands = model.write_packet(model.RANGE_OFFSET, offset, 2, 0) + model.start_packet()
-    phases = [frame_phase(generator, [schedule(16)] * 4, clipped, 2.5, commands, 500)]
+    commands = model.write_packet(model.RANGE_OFFSET, offset, 2, 6) + model.start_packet()
+    phases = [frame_phase(generator, [schedule(16)] * 4, scenes, 2.5, commands, 500)]
 
     partial = model.packet(model.WRITE, model.MODE, [1, 0x7, 0x40])
     commands = model.write_packet(model.RANGE_OFFSET, 40) + model.start_packet() + partial[:3]
@@ -550,12 +480,7 @@ CASE_BUILDERS = {
                      "every frame."),
     "full_scale": (case_full_scale, 14,
                    "Clipped phasors in bins 1, 3, 5 and 7 and clutter steps from a background of -29,952 to a "
-                   "full-scale CIR and back, with magnitude shifts 4 and 3. Then seven frames at magnitude shift 0 "
-                   "for FULL_SCALE: a weak scene below 65535, tones that reach it in lane 1 only, in data beat 0 "
-                   "only, in lane 2 only and in data beat 4,095 only, and two weak frames, so that each report is "
-                   "seen in the next header and the flag is seen cleared by the header that reports it. Markers on "
-                   "every word in IDLE before the first of them saturate DROPS at 0xFFFF in a header that clears "
-                   "the flag."),
+                   "full-scale CIR and back, with magnitude shifts 4 and 3."),
     "commands": (case_commands, 15,
                  "Garbage words, truncated, over-long, corrupted and out-of-range packets and bad headers, START "
                  "in ACQUIRE and READOUT, STOP and CLEAR in IDLE, a staged write, and a core reset inside a "
@@ -568,9 +493,8 @@ CASE_BUILDERS = {
                    "take effect in the second frame, a STOP after beat 100 of the second report, and 16 bursts "
                    "a chain in IDLE."),
     "reset_core": (case_reset_core, 18,
-                   "Core resets in READOUT with a beat held, after two data beats at 65535 were taken, in ACQUIRE "
-                   "at a sample word inside a packet, in IDLE and in ACQUIRE between bursts, then a frame from the "
-                   "reset state, whose header has FULL_SCALE 0."),
+                   "Core resets in READOUT with a beat held, in ACQUIRE at a sample word inside a packet, in "
+                   "IDLE and in ACQUIRE between bursts, then a frame from the reset state."),
     "reset_sample": (case_reset_sample, 19,
                      "One frame in which eight sample-side resets, two on every chain at eight offsets of the "
                      "sample clock, each drop a burst, the first of them part way through its load. Four more "
@@ -808,9 +732,6 @@ def main():
                 missing = missing_contexts(name, device)
                 if missing:
                     raise model.CaseError(f"no {', '.join(missing)}")
-                misses = full_scale_misses(device) if name == "full_scale" else []
-                if misses:
-                    raise model.CaseError(", ".join(misses))
                 rows.append((name, phases, expected))
                 print(f"pass  {name}: {beats} beats replayed from the files, files match the generator")
             except model.CaseError as error:
@@ -833,11 +754,6 @@ def main():
             print(f"{'pass' if good else 'FAIL'}  {name}: largest FFT output {largest}, "
                   f"{saturated} saturated residues")
             failed |= not good
-            misses = full_scale_misses(device)
-            flags = "".join(str(int(report["full_scale"])) for report in device.reports)
-            print(f"{'FAIL' if misses else 'pass'}  {name}: FULL_SCALE of the headers {flags}"
-                  + (f", {', '.join(misses)}" if misses else ", every report reaches 65535 where planned"))
-            failed |= bool(misses)
         write_case(name, phases, expected)
         rows.append((name, phases, expected))
         print(describe(name, phases, device, expected, elapsed))

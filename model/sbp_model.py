@@ -314,13 +314,8 @@ def report_columns(histories, chain_enable):
     return columns
 
 
-def header_beat(frame, errors, drops, chains, lanes, full_scale=False):
-    return ((frame & 0xFFFF) << 48 | errors << 32 | drops << 16 | chains << 12 | int(full_scale) << 10
-            | lanes << 8 | REPORT_TAG)
-
-
-def full_scale_beat(beat):
-    return any(beat >> (16 * lane) & 0xFFFF == 0xFFFF for lane in range(4))
+def header_beat(frame, errors, drops, chains, lanes):
+    return (frame & 0xFFFF) << 48 | errors << 32 | drops << 16 | chains << 12 | lanes << 8 | REPORT_TAG
 
 
 def data_beats(columns, shift):
@@ -567,7 +562,6 @@ class Device:
         self.errors = 0
         self.drops = 0
         self.queue = []
-        self.full_scale = False
         self.stop_pending = False
         self.clear_pending = False
         self.readout_start = None
@@ -647,35 +641,18 @@ class Device:
     def readout(self, time):
         histories = [partition.history for partition in self.partitions]
         chain_enable = self.active[CHAIN_ENABLE]
-        header = header_beat(self.frame, self.errors, self.drops, chain_enable, self.lanes, self.full_scale)
+        header = header_beat(self.frame, self.errors, self.drops, chain_enable, self.lanes)
         columns = report_columns(histories, chain_enable)
         beats = [header] + data_beats(columns, self.active[MAGNITUDE_SHIFT])
-        self.queue = [(beat, index == DATA_BEATS, index == 0) for index, beat in enumerate(beats)]
+        self.queue = [(beat, index == DATA_BEATS) for index, beat in enumerate(beats)]
         self.reports.append({"frame": self.frame, "errors": self.errors, "drops": self.drops,
-                             "chains": chain_enable, "full_scale": self.full_scale, "columns": columns,
-                             "shift": self.active[MAGNITUDE_SHIFT],
-                             "full_scale_beats": [index for index, beat in enumerate(beats[1:])
-                                                  if full_scale_beat(beat)]})
-        self.note(f"READOUT of frame {self.frame} at word {time}, errors {self.errors}, drops {self.drops}, "
-                  f"FULL_SCALE {int(self.full_scale)}")
+                             "chains": chain_enable, "columns": columns})
+        self.note(f"READOUT of frame {self.frame} at word {time}, errors {self.errors}, drops {self.drops}")
         self.errors = 0
         self.drops = 0
         self.state = READOUT
         self.readout_start = (self.phase_index, time)
         self.header_times.append(time)
-
-    def take(self, count):
-        # the flag follows the beats in the order they are taken
-        if count > len(self.queue):
-            raise CaseError(f"phase expects {count} beats, {len(self.queue)} are due")
-        taken = self.queue[:count]
-        self.queue = self.queue[count:]
-        for beat, _, header in taken:
-            if header:
-                self.full_scale = False
-            elif full_scale_beat(beat):
-                self.full_scale = True
-        return [(beat, last) for beat, last, _ in taken]
 
     # samples
 
@@ -840,7 +817,10 @@ class Device:
         if self.readout_start and self.readout_start[0] == self.phase_index and not phase.beats:
             raise CaseError("ACQUIRE ends in a phase that takes no beats")
 
-        beats = self.take(phase.beats)
+        if phase.beats > len(self.queue):
+            raise CaseError(f"phase expects {phase.beats} beats, {len(self.queue)} are due")
+        beats = self.queue[: phase.beats]
+        self.queue = self.queue[phase.beats:]
         self.restarted_at_end = False
         if beats and not self.queue and self.state == READOUT:
             self.restarted_at_end = self.readout_end()
@@ -1023,56 +1003,6 @@ def self_test():
     expect(beats[20] == 16000 and beats[21] == beats[22] == beats[23] == 0 and not any(beats[:20]),
            "column 5 bin 0 lies in bits 15:0 of beat 20")
     expect(header_beat(0x1234, 3, 2, 0xB, 2) == 0x123400030002B2D5, "header beat fields")
-    expect(header_beat(0x1234, 3, 2, 0xB, 2, True) == 0x123400030002B6D5, "FULL_SCALE in bit 10 of the header")
-
-    # full-scale flag
-    def scripted_report(device, tones=()):
-        # a tone of 8,000 in every slot gives 128,000 in its bin, so only the bins of the tones clip
-        device.frame_start()
-        slots = np.arange(SLOTS)
-        for column, doppler in tones:
-            chain, beam, tap = column_tap(column)
-            history = device.partitions[chain].history
-            history[:, beam, tap, 0] = np.round(8000 * np.cos(2 * np.pi * doppler * slots / BINS))
-            history[:, beam, tap, 1] = np.round(8000 * np.sin(2 * np.pi * doppler * slots / BINS))
-        device.readout(0)
-        return device.queue[0][0] >> 10 & 1
-
-    device = Device()
-    device.header_times = []
-    device.state_changed = False
-    device.staged[MAGNITUDE_SHIFT] = 0
-    flags = [scripted_report(device, [(5, 3)])]
-    device.take(FULL_REPORT)
-    flags.append(scripted_report(device, [(COLUMNS - 1, 13)]))
-    last_only = device.reports[-1]["full_scale_beats"] == [DATA_BEATS - 1]
-    device.take(FULL_REPORT)
-    flags.append(scripted_report(device))
-    device.take(FULL_REPORT)
-    flags.append(scripted_report(device))
-    device.take(FULL_REPORT)
-    expect(flags == [0, 1, 1, 0] and last_only,
-           "FULL_SCALE is 0 after reset, reports the report before, counts beat 4,095 alone and is cleared "
-           "by the header that reports it")
-
-    scripted_report(device, [(5, 3)])
-    device.take(FULL_REPORT)
-    device.frame_start()
-    device.commands(stop_packet())
-    stopped = device.state == IDLE
-    expect(stopped and scripted_report(device) == 1, "a frame stopped in ACQUIRE leaves the flag")
-
-    device.take(FULL_REPORT)
-    scripted_report(device, [(5, 3)])
-    device.take(1 + 20)
-    before = device.full_scale
-    device.take(1)
-    after = device.full_scale
-    device.core_reset()
-    device.header_times = []
-    device.staged[MAGNITUDE_SHIFT] = 0
-    expect(not before and after and scripted_report(device) == 0,
-           "a beat counts when it is taken, and a core reset in mid-report clears the flag")
 
     # burst acceptance
     def quiet_phase(marker_lists, commands=(), beats=0):

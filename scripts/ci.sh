@@ -20,9 +20,14 @@ step() {
   fi
 }
 
+# the delivered design: the frozen sources with eco/'s patches applied to a
+# copy, which every function check below reads
+step eco_trees make --no-print-directory eco-trees
+export SBP_TREE=build/eco/delivered
+
 # reference model and generated cases
-step model python3 model/sbp_model.py --self-test
-step cases python3 model/gen_cases.py --check
+step model python3 "$SBP_TREE/model/sbp_model.py" --self-test
+step cases python3 "$SBP_TREE/model/gen_cases.py" --check
 
 # unit benches and the four-state run of the top bench
 step units scripts/unit_benches.sh

@@ -3,8 +3,10 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-case_dir=${1:-tests/cases/workload}
-rtl_dir=${2:-rtl}
+# the delivered design, written by make eco-trees
+tree=${SBP_TREE:-build/eco/delivered}
+case_dir=${1:-$tree/tests/cases/workload}
+rtl_dir=${2:-$tree/rtl}
 out=${SIM_DIR:-build/sim_four_state}
 mkdir -p "$out"
 rm -f "$out/sbp_tb.vvp" "$out/compile.log" "$out/run.log"
@@ -21,10 +23,10 @@ version=$(iverilog -V 2>/dev/null | sed -n 's/^Icarus Verilog version \([0-9]*\)
 [ -f "$case_dir/phases.hex" ] || fail "no case in $case_dir"
 
 # compile
-mapfile -t rtl_files < <(jq -r '.files[]' designs/sbp_top.json | sed "s#^rtl/#$rtl_dir/#")
-[ "${#rtl_files[@]}" -gt 0 ] || fail "no RTL files in designs/sbp_top.json"
+mapfile -t rtl_files < <(jq -r '.files[]' "$tree/designs/sbp_top.json" | sed "s#^rtl/#$rtl_dir/#")
+[ "${#rtl_files[@]}" -gt 0 ] || fail "no RTL files in $tree/designs/sbp_top.json"
 iverilog -g2012 -gsupported-assertions -s sbp_tb -o "$out/sbp_tb.vvp" \
-  tb/models/*.sv "${rtl_files[@]}" tb/sbp_tb.sv > "$out/compile.log" 2>&1 \
+  "$tree"/tb/models/*.sv "${rtl_files[@]}" "$tree/tb/sbp_tb.sv" > "$out/compile.log" 2>&1 \
   || { grep -v "^.*: sorry: constant selects" "$out/compile.log" | tail -20; fail "compile failed, see $out/compile.log"; }
 
 # run

@@ -1,21 +1,24 @@
 #!/usr/bin/env bash
-# usage: scripts/unit_benches.sh [tb/unit/NAME.sv ...]
+# usage: scripts/unit_benches.sh [TREE/tb/unit/NAME.sv ...]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=${UNIT_DIR:-build/unit_benches}
 jobs=${NUM_CORES:-4}
+# the delivered design, written by make eco-trees
+tree=${SBP_TREE:-build/eco/delivered}
+[ -f "$tree/sbp_top.json" ] || { echo "FAIL  no design in $tree (make eco-trees)"; exit 1; }
 mkdir -p "$out"
 
 if [ "$#" -gt 0 ]; then
   benches=("$@")
 else
-  benches=(tb/unit/*.sv)
+  benches=("$tree"/tb/unit/*.sv)
 fi
 [ -e "${benches[0]}" ] || { echo "FAIL  no unit benches found"; exit 1; }
 
-mapfile -t rtl_files < <(jq -r '.files[]' designs/sbp_top.json)
-[ "${#rtl_files[@]}" -gt 0 ] || { echo "FAIL  no RTL files in designs/sbp_top.json"; exit 1; }
+mapfile -t rtl_files < <(jq -r '.files[]' "$tree/sbp_top.json")
+[ "${#rtl_files[@]}" -gt 0 ] || { echo "FAIL  no RTL files in $tree/sbp_top.json"; exit 1; }
 
 failures=0
 
@@ -50,7 +53,7 @@ for bench in "${benches[@]}"; do
 
     if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
          --build-jobs "$jobs" --Mdir "$dir/obj" --top-module "$top" -o sim $variant \
-         tb/models/*.sv "${rtl_files[@]}" "$bench" > "$dir/build.log" 2>&1; then
+         "$tree"/tb/models/*.sv "${rtl_files[@]}" "$bench" > "$dir/build.log" 2>&1; then
       echo "FAIL  $name: build failed, see $dir/build.log"
       grep -m5 "%Error" "$dir/build.log" || true
       failures=$((failures + 1))

@@ -1,5 +1,7 @@
 include = "signoff/sbp_part.limits.toml"
-design = "designs/sbp_part.json"
+# the delivered function: the frozen sources with eco/'s patches, written
+# by make eco-trees. The partition's sources are the same in both
+design = "build/eco/delivered/sbp_part.json"
 patience = 4
 
 [files]

@@ -11,7 +11,6 @@ module sbp_tb;
   localparam int RELEASE_CYCLES = 3;
   localparam int ACCESS_CYCLES = 4;
   localparam int REPORT_LAST = 4096;
-  localparam logic [15:0] FULL_SCALE = 16'hFFFF;
   localparam int MAX_PHASES = 1024;
   localparam int MAX_COMMANDS = 8192;
   localparam int MAX_SAMPLES = 1 << 17;
@@ -76,7 +75,6 @@ module sbp_tb;
   int backpressure;
   int stall;
   int gaps;
-  int hold;
   bit figures;
   real period_ns;
   bit configured = 1'b0;
@@ -382,53 +380,17 @@ module sbp_tb;
   int stall_left;
   bit stall_level;
 
-  // full-scale flag as the beats taken give it
-  bit full_scale_seen;
-  int headers_taken;
-  int full_scale_headers [0:1];
-
-  // holds on the beats that steer the flag
-  bit held_report;
-  int hold_index;
-  int hold_cycles;
-  int held_headers;
-  int held_full_scale;
-  int held_before_last;
-
-  function automatic bit full_scale_beat(input logic [63:0] data);
-    for (int lane = 0; lane < 4; lane++)
-      if (data[16*lane +: 16] == FULL_SCALE)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  // in every second report: the header, the first data beat at full scale and data beat 4,094
-  function automatic bit hold_target();
-    if (hold == 0 || beat_index >= beat_limit)
-      return 1'b0;
-    if (position == 0)
-      return headers_taken % 2 == 1;
-    if (!held_report)
-      return 1'b0;
-    return position == REPORT_LAST - 1 || (!full_scale_seen && full_scale_beat(expect_mem[beat_index][63:0]));
-  endfunction
-
   always @(posedge core_clk) begin
     logic [64:0] beat;
     logic [64:0] expected;
     logic [64:0] mask;
-    bit taken;
     beat = {rpt_last, rpt_data};
-    taken = 1'b0;
 
     if (core_reset_seen) begin
       position = 0;
       report_open = 1'b0;
       header_offered = 1'b0;
       prev_pending = 1'b0;
-      full_scale_seen = 1'b0;
-      held_report = 1'b0;
-      hold_index = -1;
     end else if (prev_pending && (!rpt_valid || beat !== prev_beat)) begin
       fail($sformatf("beat changed while held: rpt_valid %b, %h after %h", rpt_valid, beat, prev_beat));
     end
@@ -448,25 +410,13 @@ module sbp_tb;
         mask[9:8] = 2'b00;
         if (rpt_data[7:0] !== 8'hD5)
           fail($sformatf("header TAG %h", rpt_data[7:0]));
-        if (rpt_data[11] !== 1'b0)
-          fail($sformatf("header reserved bit 11 %b", rpt_data[11]));
-        if (rpt_data[10] !== full_scale_seen)
-          fail($sformatf("header FULL_SCALE %b, the data beats taken since the previous header give %b",
-                         rpt_data[10], full_scale_seen));
-        if (rpt_data[10] === 1'b1)
-          full_scale_headers[1]++;
-        else
-          full_scale_headers[0]++;
-        full_scale_seen = 1'b0;
-        held_report = headers_taken % 2 == 1;
-        headers_taken++;
+        if (rpt_data[11:10] !== 2'b00)
+          fail($sformatf("header reserved bits %b", rpt_data[11:10]));
         if (rpt_data[9:8] == 2'd0 || (lanes != 2'd0 && rpt_data[9:8] != lanes))
           fail($sformatf("header LANES %0d", rpt_data[9:8]));
         lanes = rpt_data[9:8];
         header_frame = rpt_data[63:48];
         report_open = 1'b1;
-      end else if (full_scale_beat(rpt_data)) begin
-        full_scale_seen = 1'b1;
       end
       if (rpt_last !== (position == REPORT_LAST))
         fail($sformatf("rpt_last %b on beat %0d after the header", rpt_last, position));
@@ -479,7 +429,6 @@ module sbp_tb;
           fail($sformatf("beat %0d (report beat %0d): got %h expected %h", beat_index, position, beat, expected));
       end
       beat_index++;
-      taken = 1'b1;
 
       if (rpt_last) begin
         frames_done++;
@@ -504,25 +453,8 @@ module sbp_tb;
     prev_pending = rpt_valid && !rpt_ready && core_rst_n;
     prev_beat = beat;
 
-    if (hold_target()) begin
-      if (hold_index != beat_index) begin
-        hold_index = beat_index;
-        hold_cycles = 0;
-        if (position == 0)
-          held_headers++;
-        else if (position == REPORT_LAST - 1)
-          held_before_last++;
-        else
-          held_full_scale++;
-      end else if (rpt_valid && !taken) begin
-        hold_cycles++;
-      end
-    end
-
     if (report_access || !core_rst_n)
       rpt_ready <= 1'b1;
-    else if (hold_target() && hold_cycles < hold)
-      rpt_ready <= 1'b0;
     else if (beat_index < beat_limit) begin
       if (stall_left == 0) begin
         stall_level = (backpressure == 0) || (random_below(100) >= backpressure);
@@ -678,10 +610,6 @@ module sbp_tb;
       $display("FIGURE frame_cycles %0d", first_frame_cycles);
       $display("FIGURE doppler_lanes %0d", lanes);
     end
-    $display("%s: FULL_SCALE 1 in %0d headers and 0 in %0d", test_name, full_scale_headers[1], full_scale_headers[0]);
-    if (hold > 0)
-      $display("%s: rpt_ready held low for %0d cycles on %0d headers, %0d data beats at 65535 and %0d data beats 4,094",
-               test_name, hold, held_headers, held_full_scale, held_before_last);
     $display("%s: %0d reports, %0d beats, %0d core cycles, %0d errors", test_name, frames_done, beat_index, cycle, errors);
     if (errors == 0)
       $display("BENCH PASS");
@@ -717,8 +645,6 @@ module sbp_tb;
       stall = 1;
     if (!$value$plusargs("gaps=%d", gaps))
       gaps = 0;
-    if (!$value$plusargs("hold=%d", hold))
-      hold = 0;
     figures = $test$plusargs("figures");
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.941;
@@ -732,8 +658,8 @@ module sbp_tb;
       smp_next_ps[c] = smp_first_ps[c];
       smp_last_ps[c] = smp_first_ps[c] - SMP_PERIOD_PS;
     end
-    $display("%s: core_clk %0d ps, seed %0d, back-pressure %0d%% in runs of up to %0d cycles, command gaps up to %0d, holds of %0d cycles",
-             test_name, core_period_ps, seed, backpressure, stall, gaps, hold);
+    $display("%s: core_clk %0d ps, seed %0d, back-pressure %0d%% in runs of up to %0d cycles, command gaps up to %0d",
+             test_name, core_period_ps, seed, backpressure, stall, gaps);
 
     // quiet inputs and reset asserted in the first picosecond. The resets
     // start high so that every asynchronous reset sees a falling edge: low
@@ -769,15 +695,6 @@ module sbp_tb;
     lanes = 2'd0;
     header_offered = 1'b0;
     frames_done = 0;
-    full_scale_seen = 1'b0;
-    headers_taken = 0;
-    full_scale_headers = '{0, 0};
-    held_report = 1'b0;
-    hold_index = -1;
-    hold_cycles = 0;
-    held_headers = 0;
-    held_full_scale = 0;
-    held_before_last = 0;
     since_release = 0;
     core_reset_seen = 1'b1;
     reset_acted = 1'b1;

@@ -315,24 +315,10 @@ module sbp_spine_tb #(
   logic [63:0] expected_header;
   int         ready_percent = 100;
 
-  // full-scale flag from the beats taken
-  logic       full_scale_seen = 1'b0;
-  int         full_scale_headers [2] = '{0, 0};
-
-  function automatic logic full_scale_beat(input logic [63:0] data);
-    for (int lane = 0; lane < 4; lane++) begin
-      if (data[16*lane +: 16] == 16'hFFFF) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
   // rpt_ready changes at the falling edge, so a beat offered there with
   // rpt_ready high is taken at the next rising edge
   logic [64:0] held_beat;
   logic        beat_waiting = 1'b0;
-  logic [63:0] header_expected;
 
   always @(negedge clk) begin
     if (beat_waiting && (!rpt_valid || {rpt_last, rpt_data} != held_beat)) begin
@@ -347,24 +333,13 @@ module sbp_spine_tb #(
     if (core_rst_n && rpt_valid && beats == 0 && header_cycle < 0) begin
       header_cycle = cycle;
     end
-    if (!core_rst_n) begin
-      full_scale_seen = 1'b0;
-    end
     if (core_rst_n && rpt_valid && rpt_ready) begin
       if (beats == 0) begin
-        header_expected = {expected_header[63:32], 16'(drops_at_header - drops_before), expected_header[15:11], full_scale_seen, expected_header[9:0]};
-        if (rpt_data != header_expected) begin
-          fail($sformatf("header %h, expected %h (%0d drops, FULL_SCALE %b)", rpt_data, header_expected, drops_at_header - drops_before, full_scale_seen));
+        if (rpt_data != {expected_header[63:32], 16'(drops_at_header - drops_before), expected_header[15:0]}) begin
+          fail($sformatf("header %h, expected %h with %0d drops", rpt_data, expected_header, drops_at_header - drops_before));
         end
-        full_scale_headers[rpt_data[10]]++;
-        full_scale_seen = 1'b0;
-      end else begin
-        if (rpt_data != column_beat(beats - 1)) begin
-          fail($sformatf("beat %0d is %h, expected %h", beats - 1, rpt_data, column_beat(beats - 1)));
-        end
-        if (full_scale_beat(rpt_data)) begin
-          full_scale_seen = 1'b1;
-        end
+      end else if (rpt_data != column_beat(beats - 1)) begin
+        fail($sformatf("beat %0d is %h, expected %h", beats - 1, rpt_data, column_beat(beats - 1)));
       end
       if (rpt_last != (beats == 4096)) begin
         fail($sformatf("rpt_last %b on beat %0d", rpt_last, beats));
@@ -427,7 +402,6 @@ module sbp_spine_tb #(
   int drops_before = 0;
   int errors_pending = 0;
 
-  // FULL_SCALE (bit 10) is filled in when the header is taken
   task automatic expect_frame(input logic [3:0] chains, input int shift);
     frame_chains = chains;
     frame_shift = shift;
@@ -595,11 +569,6 @@ module sbp_spine_tb #(
     write_register(0, 32'h0);
     write_register(1, 32'h3);
     run_frame("after stop", 4'h3, 5, 95);
-
-    $display("FULL_SCALE 1 in %0d headers and 0 in %0d", full_scale_headers[1], full_scale_headers[0]);
-    if (full_scale_headers[0] == 0 || full_scale_headers[1] == 0) begin
-      fail("FULL_SCALE not seen at both values");
-    end
 
     if (failures == 0) begin
       $display("UNIT PASS");
