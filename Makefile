@@ -101,7 +101,7 @@ base-rtl:
 # files, applied in order to a copy of the frozen sources; a patch that does
 # not apply exactly stops the build. The delivered design takes them all,
 # release 1.2's function the first alone
-ECO_PATCHES := eco/full_scale.patch
+ECO_PATCHES := eco/full_scale.patch eco/readout_restart.patch
 ECO_TREES := build/eco
 DELIVERED := $(ECO_TREES)/delivered
 frozen_sources := $(shell find rtl tb model designs tests/cases -type f | LC_ALL=C sort)
