@@ -10,13 +10,16 @@ failures=()
 
 step() {
   local name=$1
+  local start=$SECONDS
   shift
   echo "== $name: $*"
   if "$@"; then
     passed=$((passed + 1))
+    echo "-- $name: passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
     failures+=("$name")
+    echo "-- $name: failed in $((SECONDS - start)) s"
   fi
 }
 
@@ -32,6 +35,9 @@ step cases python3 "$SBP_TREE/model/gen_cases.py" --check
 # unit benches and the four-state run of the top bench
 step units scripts/unit_benches.sh
 step four_state scripts/sim_four_state.sh
+
+# readout restart with the last beat at every scheduler phase, at the ports
+step readout_sweep scripts/readout_sweep.sh
 
 # the FIFO read-pointer synchronizer's reset value changes no output
 step rd_sync_equiv scripts/rd_sync_equiv.sh
