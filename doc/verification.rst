@@ -369,7 +369,10 @@ run                 what it checks                                              
 ``quiet_chain``     chain 2 stops after 9 bursts and a STOP recovers with no    DR-7
                     report, then a frame with chain 2 masked and two markers
                     on it, a marker inside a burst and a first burst dropped
-                    part way through its load
+                    part way through its load, then three frames with no
+                    chain enabled in continuous mode, the last beat of each
+                    report taken at scheduler phase 13, with a STOP in
+                    READOUT, a START and a second STOP (release 1.3)
 ``continuous``      two frames in continuous mode from one START, a write and
                     a CLEAR in the first ACQUIRE that take effect in the
                     second frame, a STOP after beat 100 of the second report,
@@ -415,7 +418,7 @@ The plusargs of the runs, in this order, are:
   +test=window_lanes +case=tests/cases/window_lanes +seed=3
   +test=full_scale +case=tests/cases/full_scale +seed=4 +hold=200
   +test=commands +case=tests/cases/commands +gaps=3 +seed=5
-  +test=quiet_chain +case=tests/cases/quiet_chain +seed=6
+  +test=quiet_chain +case=tests/cases/quiet_chain +seed=6 +last_phase=13
   +test=continuous +case=tests/cases/continuous +seed=7
   +test=backpressure +case=tests/cases/continuous +backpressure=60 +stall=32 +seed=8
   +test=reset_core +case=tests/cases/reset_core +seed=9 +hold=200
@@ -496,7 +499,7 @@ run                 reports  beats    core cycles  wall time
 ``window_lanes``    4        16,388   87,012       1.50 s
 ``full_scale``      9        36,873   216,643      3.73 s
 ``commands``        2        8,194    43,865       0.76 s
-``quiet_chain``     1        4,097    29,491       0.52 s
+``quiet_chain``     4        16,388   82,868       1.56 s
 ``continuous``      2        8,194    50,535       0.86 s
 ``backpressure``    2        8,194    67,660       1.15 s
 ``reset_core``      1        4,597    36,363       0.63 s
@@ -812,25 +815,84 @@ last beat in 16. The packer's output and skid registers are empty at
 ``readout_start`` in every case (Full-scale proof), and the lane's input is
 idle, since its last column was fed before the last beat was taken.
 
+Tests
+^^^^^
+
+The scheduler's phase counts ``core_clk`` cycles modulo 16 from the core
+reset, and a frame enters READOUT at a group boundary (phase 15), so the
+header of every report is first offered at phase 1. With ``+last_phase=N``
+the testbench counts phases from that cycle and takes the last beat of every
+report whose header has CHAINS 0 in a cycle of phase N, holding
+``rpt_ready`` low until then. The run fails if no such report completes.
+The ``quiet_chain`` run takes ``+last_phase=13``, and its case ends with
+three frames with no chain enabled in continuous mode: one that restarts, a
+STOP after the header of the next, then a START in IDLE and a STOP after
+the third header. Each later report begins in a phase of its own, so every
+STOP lands in READOUT. The model reads out a frame with no chain enabled as
+soon as it starts, and refuses a command in the phase of such a START,
+because that frame waits in ACQUIRE for up to 16 cycles.
+
+``scripts/readout_sweep.sh`` builds ``tests/readout/sbp_readout_sweep_tb.sv``
+with Verilator, with the RTL's assertions enabled, and runs one simulation
+for each case, four at a time. A case writes ``MODE`` and ``CHAIN_ENABLE``,
+starts frame 0 and takes its last beat at phase N, with one of four stimuli
+around the end of that report:
+
+===============  ==============================================================
+stimulus         commands
+===============  ==============================================================
+``restart``      none; in continuous mode the next frame restarts and a STOP
+                 follows its header
+``stop_during``  STOP after data beat 1,000
+``stop_beat``    STOP whose check word is taken with the last beat, then START
+``stop_next``    as ``stop_beat``, one cycle later
+===============  ==============================================================
+
+Every stimulus runs at each of the 16 phases, with ``CHAIN_ENABLE`` at 0, 0x1
+(chain 0 alone) and 0xF, and with ``MODE`` at 0 and 1, which gives 384 cases.
+Every enabled chain receives 16 bursts of small random samples for each
+frame. Each report must be complete, with 4,096 data beats and ``rpt_last``
+on the last one only, and its header must carry the expected TAG, FRAME,
+ERRORS, DROPS, CHAINS, LANES and FULL_SCALE. Data beats of the chains that
+are left out must be zero, and no other data beat is compared. The block
+must then be in IDLE, which is shown by a window without any report beat in
+which every enabled chain receives a frame's bursts; the next header must
+count them as drops. A STOP at the last beat can end frame 0, stop the
+restarted frame 1 in ACQUIRE or land in its READOUT, so in continuous mode
+``stop_beat`` and ``stop_next`` accept frame 1 or 2 for the next report.
+
+The script exits 1 if a case failed and 2 if the check could not run (a
+missing tool or file, a build error, a case over 120 s or without a
+verdict, or a header not offered at phase 1). Its argument names a folder
+that holds ``designs/sbp_top.json``, ``rtl/`` and ``tb/models``; by default
+it is the delivered design.
+
+===================================  ====================================  =========
+RTL                                  cases failed                          wall time
+===================================  ====================================  =========
+release 1.2                          2 of 384: ``CHAIN_ENABLE`` 0,         68 s
+                                     ``MODE`` 1, phase 13, ``restart``
+                                     and ``stop_next``
+release 1.3                          0 of 384                              101 s
+a sequencer that ignores a STOP in   192 of 384, every case in ``MODE`` 1  68 s
+READOUT (bad input)
+===================================  ====================================  =========
+
+The sweep's weaknesses: the phase is inferred at the ports from the RTL's
+timing, which the interface manual does not state; ``stop_beat`` does not
+reach the defect; the branch in which a START is lost never occurred, so its
+drop count is untested; and it runs with one Doppler lane, fixed clock
+offsets and ``RANGE_OFFSET`` 0.
+
 Misses
 ------
 
-One directed run fails on the RTL, and it is kept out of CI and of the
-sign-off's bench so that it stays visible without blocking them.
-``scripts/readout_restart_case.sh`` builds ``tb/misses/sbp_readout_restart_tb.sv``,
-which drives ``sbp_top`` at its ports. It writes ``MODE`` = 1 and
-``CHAIN_ENABLE`` = 0, starts, and takes the last beat of the first report
-at scheduler phase 13 by holding ``rpt_ready`` low for 9 cycles. The next
-report then sends its header and no data beat, and a STOP and a START
-leave the block in READOUT until a core reset. That breaks the Report
-stream rule of one header and 4,096 data beats a frame and the Frame states
-rule that a STOP in READOUT completes the report. With no chain enabled the
-sequencer may enter READOUT in the first cycle of ACQUIRE, before the read
-scheduler has cleared its column count, which still holds 1,024. The run
-passes with ``rpt_ready`` held high, and with the last beat taken at phase
-12 or 14, and the script exits 1 on the RTL. The defect was found during the
-work on the full-scale proof, after the RTL freeze, and it stands in
-``signoff/pending`` for the next functional change.
+The readout-restart defect of release 1.2 (Readout restart) was found
+during the work on the full-scale proof, after the RTL freeze. On release
+1.2's RTL it fails the ``quiet_chain`` run (``phase not complete after
+62848 cycles``, with beat 0 of 4,096 after report 2's last beat at phase
+13) and the ``restart`` and ``stop_next`` cases of the sweep at phase 13
+with no chain enabled in continuous mode. Release 1.3 fixes it.
 
 The one mutant of the full-scale logic that no run catches is proven to
 change no output of the packer, as given under Full-scale proof. Three mutants of the sample FIFO survive
