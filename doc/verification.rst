@@ -884,6 +884,94 @@ reach the defect; the branch in which a START is lost never occurred, so its
 drop count is untested; and it runs with one Doppler lane, fixed clock
 offsets and ``RANGE_OFFSET`` 0.
 
+Progress proof
+^^^^^^^^^^^^^^
+
+A report that hangs after its header still meets the rule of one header and
+4,096 data beats, since no beat ever breaks it, so the readout restart is
+proved as progress. ``readout_progress`` (``tests/formal/readout_progress.sv``)
+connects the frame sequencer, the read scheduler, the Doppler lane, the
+report packer and the core reset synchronizer as ``sbp_spine`` does, at one
+Doppler lane and a lane latency of 43. Any header may be the watched one.
+Until it is offered, commands, register values and ``rpt_ready`` are free,
+and from then on ``rpt_ready`` is high. Unless a core reset comes, data beat
+j must then be taken by report cycle 55 + 4j, where report cycle 0 is the
+cycle in which the header is offered. The 4,096th data beat must be taken
+with ``rpt_last``, by report cycle N = 16,435, and no header may be formed
+before it. The schedule gives N exactly. Group m is issued at report cycle
+16m - 2, and its slot s enters the slot delay at 16m + s and leaves the
+lane 50 cycles later (7 of slot delay and 43 of lane). Beat j = 4m + r is
+written with slot 4r + 3, at 53 + 4j, and is popped and taken in the two
+cycles after. N lies within the 16,640 cycles that the interface manual
+(Throughput) allows one lane.
+
+======================  =================================================  ================
+input                   treatment                                          interface manual
+======================  =================================================  ================
+``core_rst_n``          low in the first cycle, then free. A reset ends    Resets
+                        the watch, because it loses the report
+commands, registers     free in every cycle, as in ``header_order``        Command stream,
+                                                                           Frame states
+``rpt_ready``           free until the watched header is offered, then     Ports of
+                        high until its last beat is taken                  ``sbp_top``,
+                                                                           Throughput
+history, status,        free
+``scan_en``
+======================  =================================================  ================
+
+``scripts/readout_proof.sh`` runs four checks on each of two trees,
+``SBP_BASE_TREE`` (release 1.2, which must fail) and ``SBP_TREE`` (which must
+pass). The proof is k-induction on smtbmc with Z3, with the lemmas of
+``header_order`` and a second set that gives every register of the slot
+path, the buffer and the output as a function of the report cycle while the
+report is watched. Any trace of the defect starts with a whole report of
+16,455 cycles, which no solver unrolls from reset. A watched first report
+is therefore simulated from reset in Yosys (``MODE`` = 1, ``CHAIN_ENABLE`` =
+0, START in cycle 4) with the proof's assertions, and a second simulation
+stops 12 cycles before that report's last beat. From there a bounded check
+(abc ``bmc3``, 100 cycles) leaves the inputs free, with the registers held
+and no further command. A third check is bounded from reset (80 cycles).
+On release 1.2 the proof is undecided, because its induction step fails on
+the column lemmas. The restart check then fails ``beats_due``. The solver
+holds ``rpt_ready`` low until the last beat is taken at phase 13. The next
+header is offered with ``column_q`` at 1,024, and no data beat follows.
+The same trace, held on in simulation, breaks ``report_deadline`` at report
+cycle 16,436.
+
+======================  ==============================  ==============================  =========
+check                   release 1.2                     with the fix                    wall time
+======================  ==============================  ==============================  =========
+proof                   undecided                       pass, induction over 3 steps,   73 s
+                                                        base case 30 steps
+first report replayed   pass, last beat at 16,435       pass, last beat at 16,435       8 s
+restart, 100 cycles     ``beats_due`` at step 81        no counterexample               17 s, 25 s
+reset, 80 cycles        no counterexample               no counterexample               2 s
+======================  ==============================  ==============================  =========
+
+The two trees run side by side on two threads each, in 148 s.
+
+Mutants of the fix
+^^^^^^^^^^^^^^^^^^
+
+``scripts/readout_mutants.sh`` applies 36 mutants to the lines of
+``sbp_read_sched`` that the fix changed. It runs the bounded checks and the
+replay first, then the top-level testbench (``workload``, ``backpressure``,
+``continuous``) on the rest. A mutant whose change is shown harmless by an
+expression that holds in every state is settled by one run of the proof,
+with each such expression asserted on the unmutated tree. Of the 36, 18
+fail the readout checks, 13 fail the testbench (12 by their data and one
+by buffer overflow) and 5 are proven. The script took 411 s with four jobs. Three of the five
+(28, 31 and 32) rest on the proven expression that every ``readout_enter``
+issues a group together with the argument that ``column_q`` is not read
+outside READOUT, which is reasoned from the RTL and not proven. The proof's
+other weaknesses: only its k-induction is unbounded, and the restart check
+explores restarts after one simulated first report; it runs with one lane
+at a latency of 43, with the decoder, register bank and partitions as free
+inputs and the RTL's own assertions removed; it checks no data value; it
+claims no bound under back-pressure after the header; and N is the exact
+schedule, so a change that is one cycle slower needs N and the lemmas
+again.
+
 Misses
 ------
 

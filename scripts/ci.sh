@@ -44,9 +44,35 @@ step rd_sync_equiv scripts/rd_sync_equiv.sh
 # the window's pending bit's reset value changes no output of the partition
 step window_reset_equiv scripts/window_reset_equiv.sh
 
-# the FULL_SCALE flag's mutants, its survivor settled by two proofs
-step full_scale_proof scripts/full_scale_proof.sh
-step full_scale_mutants scripts/full_scale_mutants.sh
+# the late changes' proofs and mutants, side by side: the FULL_SCALE flag's
+# mutants with the two proofs of its survivor, and the readout restart's
+# progress proof, which must fail on release 1.2, with the fix's mutants.
+# Each takes up to four threads and keeps its own log
+late=build/ci_late
+mkdir -p "$late"
+late_steps=(full_scale_proof full_scale_mutants readout_proof readout_mutants)
+for name in "${late_steps[@]}"; do
+  (
+    start=$SECONDS
+    status=0
+    "scripts/$name.sh" > "$late/$name.log" 2>&1 || status=$?
+    echo "$status $((SECONDS - start))" > "$late/$name.status"
+  ) &
+done
+wait
+for name in "${late_steps[@]}"; do
+  echo "== $name: scripts/$name.sh"
+  cat "$late/$name.log"
+  read -r status seconds < "$late/$name.status" || { status=2; seconds=0; }
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "-- $name: passed in $seconds s, beside the others"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "-- $name: failed with $status in $seconds s, beside the others"
+  fi
+done
 
 # testbench on the RTL, with coverage (from RTL freeze on) and mutants
 step bench signoff run signoff/sbp_top.toml --only lock,design,bench,coverage,mutants -j 8

@@ -1,11 +1,15 @@
 #!/usr/bin/env bash
-# usage: scripts/full_scale_mutants.sh [mutant table file]
+# usage: SBP_TREE=DIR scripts/full_scale_mutants.sh [mutant table file]
+# SBP_TREE (default build/eco/delivered) holds rtl/, tb/, tests/cases/ and
+# designs/, relative to the repository root
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=${MUTANT_DIR:-build/full_scale_mutants}
+tree=${SBP_TREE:-build/eco/delivered}
 jobs=4
-target=rtl/sbp_report_packer.sv
+target=$tree/rtl/sbp_report_packer.sv
+target=${target#./}
 runs=(full_scale reset_core)
 
 # a mutant that changes no output of the packer under the interface's rules
@@ -126,13 +130,14 @@ sys.exit(0 if good else 1)
 PYTHON
 
 # bench as the sign-off builds it
-mapfile -t design_files < <(jq -r '.files[]' designs/sbp_top.json)
-mapfile -t bench_files < <(jq -r '.bench.files[]' designs/sbp_top.json)
-period=$(jq -r '.clocks[] | select(.port == "core_clk") | .period_ns' designs/sbp_top.json)
+design=$tree/designs/sbp_top.json
+mapfile -t design_files < <(jq -r '.files[]' "$design")
+mapfile -t bench_files < <(jq -r --arg tree "$tree" '.bench.files[] | $tree + "/" + .' "$design")
+period=$(jq -r '.clocks[] | select(.port == "core_clk") | .period_ns' "$design")
 plusargs=()
 for run in "${runs[@]}"; do
-  line=$(jq -r --arg run "+test=$run " '.bench.plusargs[] | select(startswith($run))' designs/sbp_top.json)
-  [ -n "$line" ] || { echo "full_scale_mutants: ERROR no bench run $run in designs/sbp_top.json"; exit 2; }
+  line=$(jq -r --arg run "+test=$run " --arg tree "$tree/" '.bench.plusargs[] | select(startswith($run)) | gsub("\\+case="; "+case=" + $tree)' "$design")
+  [ -n "$line" ] || { echo "full_scale_mutants: ERROR no bench run $run in $design"; exit 2; }
   plusargs+=("$line")
 done
 
@@ -143,7 +148,7 @@ mutant() {
        -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
        --output-groups 4 --output-split-cfuncs 1000 --prefix Vbench --top-module sbp_tb -o bench \
        --build-jobs 1 --verilate-jobs 1 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir "$folder/obj" \
-       -I"$folder/rtl" -Itb/models -Itb tb/models/ICGx1_ASAP7_75t_R.sv "${rtl_files[@]}" "${bench_files[@]}" \
+       -I"$folder/rtl" -I"$tree/tb/models" -I"$tree/tb" "$tree/tb/models/ICGx1_ASAP7_75t_R.sv" "${rtl_files[@]}" "${bench_files[@]}" \
        > "$folder/build.log" 2>&1; then
     echo "build failed" > "$folder/verdict"
     return

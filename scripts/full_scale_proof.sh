@@ -1,19 +1,26 @@
 #!/usr/bin/env bash
-# usage: scripts/full_scale_proof.sh
+# usage: SBP_TREE=DIR scripts/full_scale_proof.sh
 # proves that the mutant "taken ready stuck at 1" of scripts/full_scale_mutants.sh
 # changes no output of sbp_report_packer, and runs both proofs once on a bad input
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/full_scale_proof
+tree=${SBP_TREE:-build/eco/delivered}
 
 for tool in yosys sby z3 python3; do
   command -v "$tool" > /dev/null || { echo "full_scale_proof: ERROR $tool not found"; exit 2; }
 done
 
+# SBP_TREE (default build/eco/delivered) holds the RTL under rtl/ and the cell models under
+# tb/models/, relative to the repository root
+[ -d "$tree/rtl" ] && [ -d "$tree/tb/models" ] \
+  || { echo "full_scale_proof: ERROR $tree does not hold rtl/ and tb/models/"; exit 2; }
+tree=$(cd "$tree" && pwd)
+
 # the wrappers are written for one Doppler lane and a lane latency of 43
-if ! grep -q "parameter int DOPPLER_LANES = 1$" rtl/sbp_top.sv \
-   || ! grep -q "localparam int LANE_LATENCY = 43;" rtl/sbp_spine.sv; then
+if ! grep -q "parameter int DOPPLER_LANES = 1$" "$tree/rtl/sbp_top.sv" \
+   || ! grep -q "localparam int LANE_LATENCY = 43;" "$tree/rtl/sbp_spine.sv"; then
   echo "full_scale_proof: ERROR the lane count or lane latency of the build differs from tests/formal"
   exit 2
 fi
@@ -26,13 +33,13 @@ mkdir -p "$out/bad_sequencer" "$out/packer"
 # clock gate becomes an enable of the register process on its clock. The
 # gate's latch passes enable | scan_en as it stands before the rising edge,
 # and every enable there is a register or input of the same clock.
-python3 - "$out" <<'PYTHON' || { echo "full_scale_proof: ERROR the RTL or the mutant table no longer matches"; exit 2; }
+python3 - "$out" "$tree" <<'PYTHON' || { echo "full_scale_proof: ERROR the RTL or the mutant table no longer matches"; exit 2; }
 import pathlib, re, sys
 
-out = pathlib.Path(sys.argv[1])
+out, tree = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2])
 table = pathlib.Path("scripts/full_scale_mutants.sh").read_text()
-packer = pathlib.Path("rtl/sbp_report_packer.sv").read_text()
-sequencer = pathlib.Path("rtl/sbp_frame_seq.sv").read_text()
+packer = (tree / "rtl" / "sbp_report_packer.sv").read_text()
+sequencer = (tree / "rtl" / "sbp_frame_seq.sv").read_text()
 
 
 def replace_once(source, text, replacement, what):
@@ -80,11 +87,38 @@ def ungate(source, name):
     "end else if (frame_done || command_stop) begin\n          state_next = IDLE;", "bad sequencer"))
 PYTHON
 
-# both tasks of each proof, all four at once, from the folder of the .sby files
+# .sby files with the tree's sources
+build=$PWD/$out
+rtl=$tree/rtl
+{
+  cat tests/formal/header_order.sby
+  echo
+  echo "[files]"
+  echo "$PWD/tests/formal/header_order.sv"
+  echo "$tree/tb/models/ICGx1_ASAP7_75t_R.sv"
+  echo "$rtl/sbp_clock_gate.sv"
+  echo "$rtl/sbp_reset_sync.sv"
+  echo "proof: $rtl/sbp_frame_seq.sv"
+  echo "bad_sequencer: sbp_frame_seq.sv $build/bad_sequencer/sbp_frame_seq.sv"
+  for name in sbp_read_sched sbp_fft_stage sbp_fft_twiddle sbp_fft_reorder sbp_magnitude sbp_doppler_lane sbp_report_packer; do
+    echo "$rtl/$name.sv"
+  done
+} > "$out/header_order.sby"
+{
+  cat tests/formal/flag_miter.sby
+  echo
+  echo "[files]"
+  echo "$PWD/tests/formal/flag_miter.sv"
+  echo "$build/packer/sbp_report_packer.sv"
+  echo "proof: sbp_report_packer_mutant.sv $build/packer/taken_ready.sv"
+  echo "bad_mutant: sbp_report_packer_mutant.sv $build/packer/lane_constant.sv"
+} > "$out/flag_miter.sby"
+
+# both tasks of each proof, all four at once
 started=$(date +%s)
-(cd tests/formal && sby -f --prefix "../../$out/header_order" header_order.sby) > "$out/header_order.log" 2>&1 &
+sby -f --prefix "$out/header_order" "$out/header_order.sby" > "$out/header_order.log" 2>&1 &
 header_pid=$!
-(cd tests/formal && sby -f --prefix "../../$out/flag_miter" flag_miter.sby) > "$out/flag_miter.log" 2>&1 &
+sby -f --prefix "$out/flag_miter" "$out/flag_miter.sby" > "$out/flag_miter.log" 2>&1 &
 miter_pid=$!
 wait "$header_pid" || true
 wait "$miter_pid" || true
