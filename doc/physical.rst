@@ -36,13 +36,15 @@ target                 database                  work
 ``part-final``         ``final.gds``             layout stream
 ``part-views``         ``sbp_part.lef``,         abstract LEF and one Liberty view a corner,
                        ``sbp_part_*.lib``        from the routed layout
-``base-rtl``           ``base_rtl/``             release 1.0's RTL: ``eco/full_scale.patch``
-                                                 reversed on a copy of ``rtl/``
+``base-rtl``           ``base_rtl/``             a copy of ``rtl/``, the frozen design's RTL
+``eco-trees``          ``build/eco/``            the frozen sources with ``eco/``'s patches:
+                                                 ``full_scale/`` (release 1.2's function) and
+                                                 ``delivered/`` (every patch)
 ``top-synth``          ``1_synth.v``             ORFS synthesis of the base RTL, ``sbp_part``
                                                  as a black box
-``top-eco-synth``      ``eco_synth.v``           the same synthesis of ``rtl/`` (release 1.1),
-                                                 the sign-off's equivalence reference, never
-                                                 laid out
+``top-eco-synth``      ``eco_synth.v``           the same synthesis of the delivered RTL, the
+                                                 sign-off's equivalence reference, never laid
+                                                 out
 ``top-floorplan``      ``2_floorplan.odb``       outline, partitions, pins, taps
 ``top-pdn``            ``3_pdn.odb``             power grid
 ``top-scan``           ``4_scan.odb``            scan flop swap in the spine
@@ -52,9 +54,12 @@ target                 database                  work
 ``top-cts``            ``7_cts_legal.odb``,      trunk, spine tree, leaf repair, timing repair,
                        ``7_cts.odb``             then mirroring as in the partition
 ``top-route``          ``8_route.odb``,          as for the partition; ``9_eco.odb`` is the
-                       ``9_eco.odb``             routed base of release 1.0
-``top-eco``            ``10_full_scale.odb``,    functional ECO of release 1.1 on the routed
-                       ``final.odb``             base, then threshold-voltage swaps
+                       ``9_eco.odb``             frozen design's routed top, the base
+``base-final``         ``9_eco.gds``             layout stream of the base
+``top-eco``            ``10_full_scale.odb``,    functional ECO of release 1.1 on the base and
+                       ``10_eco.odb``,           threshold-voltage swaps (release 1.2's top),
+                       ``11_readout.odb``,       then the readout-restart ECO of release 1.3
+                       ``final.odb``             and swaps again
 ``top-final``          ``final.gds``             layout stream with the partition's layout
 ``top-views``          ``sbp_top.lef``,          views of the top
                        ``sbp_top_*.lib``
@@ -64,11 +69,12 @@ target                 database                  work
 ``early``                                        early sign-off of both levels' constraints
 ``check-floorplan``                              floorplan and scan check
 ``ci``                                           ``part-gpl``, ``check-floorplan``, ``early``
-``signoff``                                      every level, then the sign-off of both
+``signoff``                                      every level, then the sign-off of the
+                                                 partition, the base and the delivered top
                                                  (``--record``) and the own checks
-``release-check``                                the sign-off with ``--release`` on both
-                                                 levels' final layouts, each with its own
-                                                 output folder under ``build/release``
+``release-check``                                the sign-off with ``--release`` on the same
+                                                 three layouts, each with its own output
+                                                 folder under ``build/release``
 ``clock-reports``                                per-instance clock figures of the final
                                                  layouts in both modes at SS, TT and FF
 ``images``                                       placement by unit and routed layout of both
@@ -78,6 +84,42 @@ target                 database                  work
 The RTL file list of each level is read from its design file
 (``designs/sbp_part.json``, ``designs/sbp_top.json``). ``PART_JSON`` and
 ``TOP_JSON`` name another design file, and ``BUILD`` another build folder.
+
+Late changes
+------------
+
+The sources in ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and
+``designs/`` are the frozen design as release 1.0 built it, and make lays
+out its top from them up to ``9_eco.odb``, the base. Each late change is one
+patch of RTL, model, bench, cases and design files in ``eco/``, applied by
+``flow/eco_tree.sh`` in this order to a copy under ``build/eco/``:
+
+==========================  =======  ===============================================
+patch                       release  change
+==========================  =======  ===============================================
+``eco/full_scale.patch``    1.1      ``FULL_SCALE`` in bit 10 of the report header
+``eco/readout_restart.patch``  1.3   the read scheduler's column walk restarts in
+                                     the cycle of ``readout_enter``
+==========================  =======  ===============================================
+
+A patch that does not apply exactly stops the build. ``build/eco/delivered``
+takes both and is the function that is delivered; its design files, with
+paths from the project's root, are what ``signoff/sbp_top.toml`` and
+``signoff/sbp_part.toml`` read, and the function checks in CI run on it.
+``build/eco/full_scale`` takes the first alone, release 1.2's function,
+on which the readout proof must fail. Each change is a stage on the routed
+top, as release 1.1's was: the layout of the delivered top is the base with
+the two functional ECOs, and ``signoff/sbp_top_base.toml`` signs off the
+base itself, with release 1.0's RTL and bench and the same locked limits.
+
+The base's RTL is a plain copy of ``rtl/`` in the build folder that
+releases 1.0 to 1.2 synthesized from, so the move to this layout changed no
+stage of the base. The synthesized netlists name their sources by path
+in their ``src`` attributes, so they were compared from a synthesis whose
+clone and build folder had run 27's paths (bound there in a mount namespace
+of their own): both levels' netlists were byte for byte run 27's. A build
+in other folders gave every database from the floorplan to ``7_cts.odb`` of
+both levels byte for byte as run 27's (run 28).
 
 The global placement stage fails on an unconstrained endpoint, on a
 constraint that names nothing, on a macro that is not fixed, off the
@@ -464,12 +506,8 @@ Functional ECO of release 1.1
 Release 1.1 adds the ``FULL_SCALE`` flag to the report header (interface
 manual, Full-scale flag) as a functional ECO on the routed top of release
 1.0, with every cell of that layout left where it is. No database is kept
-in the repository, so each build lays out the base again: ``base-rtl``
-reverses ``eco/full_scale.patch`` on a copy of ``rtl/``, which gives
-release 1.0's RTL without reading the repository's history, and the top is
-synthesized and laid out from it up to ``9_eco.odb``. A patch that is
-missing or does not reverse stops the build. ``rtl/`` holds release 1.1,
-whose synthesis (``eco_synth.v``) is only the equivalence reference.
+in the repository, so each build lays out the base again from ``rtl/``
+(Late changes).
 
 ``flow/sbp_top/full_scale.tcl`` edits the routed base:
 
