@@ -36,6 +36,17 @@ $(STAGE) $(BUILD)/$(1)/$(2).hash $(BUILD)/$(1)/$(3) $(4) $(5) -- \
   env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(if $(6),$(6) )$(OPENROAD) -log $(BUILD)/$(1)/$(2).log $(5)
 endef
 
+# the detailed router orders some of its work by address, so it runs in a
+# session of its own, where it reads the whole design before any threads
+# start. After pin access, global routing and repair in the same session its
+# wires changed from run to run. Both route stages take none of the caller's
+# environment either, so that every build runs them in the same one
+ROUTE_ENV := PATH=/usr/local/bin:/usr/bin:/bin LANG=C.UTF-8 TMPDIR=/tmp FLOW_HOME=$(FLOW_HOME)
+define route_stage
+$(STAGE) $(BUILD)/$(1)/$(2).hash $(BUILD)/$(1)/$(2).odb $(3) $(4) -- \
+  env -i $(ROUTE_ENV) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) -log $(BUILD)/$(1)/$(2).log $(4)
+endef
+
 .PHONY: part-synth part-floorplan part-pdn part-scan part-gpl part-place part-abstract \
         top-synth top-floorplan top-pdn top-scan top-gpl top-place early check-floorplan ci
 
@@ -201,7 +212,8 @@ part-cts: part-place
 	$(call openroad_stage,sbp_part,7_cts,7_cts.odb,$(PART)/7_cts_legal.odb $(call shared,sbp_part) $(call constraints,sbp_part) $(call backend,sbp_part),flow/mirror.tcl)
 
 part-route: part-cts
-	$(call openroad_stage,sbp_part,8_route,8_route.odb,$(PART)/7_cts.odb $(call shared,sbp_part) $(call constraints,sbp_part) $(call backend,sbp_part),flow/route.tcl)
+	$(call route_stage,sbp_part,8_global,$(PART)/7_cts.odb $(call shared,sbp_part) $(call constraints,sbp_part) $(call backend,sbp_part),flow/route.tcl)
+	$(call route_stage,sbp_part,8_route,$(PART)/8_global.odb $(call shared,sbp_part),flow/detail_route.tcl)
 	$(call openroad_stage,sbp_part,9_finish,9_finish.odb,$(PART)/8_route.odb $(call shared,sbp_part) $(call constraints,sbp_part) $(call backend,sbp_part),flow/finish.tcl)
 	$(call openroad_stage,sbp_part,9_eco,final.odb,$(PART)/9_finish.odb $(PART)/9_finish.spef $(call shared,sbp_part) $(call constraints,sbp_part) $(call backend,sbp_part),flow/eco.tcl)
 
@@ -240,7 +252,8 @@ top-cts: top-place
 	$(call openroad_stage,sbp_top,7_cts,7_cts.odb,$(TOP)/7_cts_legal.odb $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/mirror.tcl)
 
 top-route: top-cts
-	$(call openroad_stage,sbp_top,8_route,8_route.odb,$(TOP)/7_cts.odb $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/route.tcl)
+	$(call route_stage,sbp_top,8_global,$(TOP)/7_cts.odb $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/route.tcl)
+	$(call route_stage,sbp_top,8_route,$(TOP)/8_global.odb $(partition_views) $(call shared,sbp_top),flow/detail_route.tcl)
 	$(call openroad_stage,sbp_top,9_finish,9_finish.odb,$(TOP)/8_route.odb $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/finish.tcl)
 	$(call openroad_stage,sbp_top,9_eco,9_eco.odb,$(TOP)/9_finish.odb $(TOP)/9_finish.spef $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/eco.tcl,ECO_OUTPUT=9_eco)
 

@@ -36,15 +36,4 @@ if {[check_antennas -report_file $reports/antenna_global.rpt]} {
   check_placement
 }
 
-# detailed route
-detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
-  -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
-set violations [detailed_route_num_drvs]
-set antennas [check_antennas -report_file $reports/antenna.rpt]
-set file [open $reports/summary.rpt a]
-puts $file "router violations $violations antenna violations $antennas"
-close $file
-write_db $build/8_route.odb
-if {$violations || $antennas} {
-  error "detailed route left $violations violations and $antennas antenna violations"
-}
+write_db $build/8_global.odb
