@@ -257,12 +257,17 @@ top-route: top-cts
 	$(call openroad_stage,sbp_top,9_finish,9_finish.odb,$(TOP)/8_route.odb $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/finish.tcl)
 	$(call openroad_stage,sbp_top,9_eco,9_eco.odb,$(TOP)/9_finish.odb $(TOP)/9_finish.spef $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/eco.tcl,ECO_OUTPUT=9_eco)
 
-# functional ECO on the routed base (the full-scale flag of the report
-# header), then threshold-voltage swaps on its extracted wires
+# functional ECOs on the routed base (the full-scale flag of the report
+# header, then the readout restart of the scheduler), each followed by
+# threshold-voltage swaps on its extracted wires
+functional_eco = flow/functional_eco.tcl flow/functional_eco_route.tcl flow/wire_changes.py
+top_eco_inputs = $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top)
 .PHONY: top-eco
 top-eco: top-route
-	$(call openroad_stage,sbp_top,10_full_scale,10_full_scale.odb,$(TOP)/9_eco.odb $(TOP)/9_eco.spef flow/wire_changes.py $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/sbp_top/full_scale.tcl)
-	$(call openroad_stage,sbp_top,10_eco,final.odb,$(TOP)/10_full_scale.odb $(TOP)/10_full_scale.spef $(partition_views) $(call shared,sbp_top) $(call constraints,sbp_top) $(call backend,sbp_top),flow/eco.tcl,ECO_INPUT=10_full_scale ECO_REPORTS=10_eco)
+	$(call openroad_stage,sbp_top,10_full_scale,10_full_scale.odb,$(TOP)/9_eco.odb $(TOP)/9_eco.spef $(functional_eco) $(top_eco_inputs),flow/sbp_top/full_scale.tcl)
+	$(call openroad_stage,sbp_top,10_eco,10_eco.odb,$(TOP)/10_full_scale.odb $(TOP)/10_full_scale.spef $(top_eco_inputs),flow/eco.tcl,ECO_INPUT=10_full_scale ECO_REPORTS=10_eco ECO_OUTPUT=10_eco)
+	$(call openroad_stage,sbp_top,11_readout,11_readout.odb,$(TOP)/10_eco.odb $(TOP)/10_eco.spef $(functional_eco) $(top_eco_inputs),flow/sbp_top/readout_restart.tcl)
+	$(call openroad_stage,sbp_top,11_eco,final.odb,$(TOP)/11_readout.odb $(TOP)/11_readout.spef $(top_eco_inputs),flow/eco.tcl,ECO_INPUT=11_readout ECO_REPORTS=11_eco)
 
 top-final: top-eco part-final
 	$(call stream_stage,sbp_top,$(abspath $(PART)/sbp_part.lef),$(abspath $(PART)/final.gds))
