@@ -31,7 +31,8 @@ target                 database                  work
 ``memory-views``       ``../views/*.lib``        memory timing views
 ``part-cts``           ``7_cts_legal.odb``,      clock trees, timing repair, legal placement;
                        ``7_cts.odb``             then cell mirroring in a session of its own
-``part-route``         ``8_route.odb``,          global and detailed route, then fill,
+``part-route``         ``8_global.odb``,         global route and repair, the detailed route
+                       ``8_route.odb``,          in a session of its own, then fill,
                        ``final.odb``             netlist, constraints and parasitics
 ``part-final``         ``final.gds``             layout stream
 ``part-views``         ``sbp_part.lef``,         abstract LEF and one Liberty view a corner,
@@ -461,7 +462,9 @@ registers in ``u_corr.u_stage7``.
 Routing and fill
 ----------------
 
-Both levels route with one script. Global routing takes M2 up to the
+Both levels route with the same two scripts, global routing and repair in
+one session and the detailed router in another (Repeatability). Global
+routing takes M2 up to the
 level's top layer (M6 in the partition, M7 at the top, whose M8 and M9 carry
 power only), clock nets from M4, with every layer's capacity reduced by a
 quarter. The router stops on any overflow. Timing is then repaired twice on
@@ -552,6 +555,93 @@ in the repository, so each build lays out the base again from ``rtl/``
 - The database is written and then extracted, and ``flow/eco.tcl`` runs
   again on that extraction, with threshold-voltage swaps only, to write the
   final database.
+
+Functional ECO of release 1.3
+-----------------------------
+
+The second functional ECO corrects the readout restart of the read
+scheduler (verification manual, Readout restart) on the routed top of
+release 1.2. In the corrected RTL a readout starts at column 0 in its
+``readout_enter`` cycle: ``group_issue`` compares that column with
+``COLUMNS`` in place of ``column_q``, ``column_q`` takes the column plus
+``LANES`` on an issue and is cleared out of readout, and
+``group_column_q`` takes the column. At gate level, with ``LANES`` = 1, a
+restart is ``readout_enter`` with ``credit_ok``. It is added to
+``group_issue``, it sets ``column_q`` to 1 and clears ``group_column_q``,
+and the term that keeps ``column_q`` changes from ``srst_n`` and
+(``readout_enter`` or ``readout``) to ``srst_n``, ``readout`` and no
+restart. ``readout_enter`` holds only at a group boundary, so the restart
+does not read ``group_boundary``. The patch gives the corrected next state
+for every value of ``readout_enter`` and ``readout``, which the synthesis
+decodes from one-hot state bits. No register is added and no cell of the
+base is removed or moved.
+
+=====================================  ==========  =============================================
+cell (``u_spine/u_scheduler/``)         master      function
+=====================================  ==========  =============================================
+``readout_restart_start_n``            NAND2x1     no restart: ``readout_enter`` and ``credit_ok``
+``readout_restart_start``              INVx1       restart
+``readout_restart_issue_n``            AND2x2      old inverted issue and no restart, into the
+                                                   inverter that drives ``group_issue``
+``readout_restart_column_clear``       NAND2x1     not in readout, or a restart: replaces the
+                                                   NOR of ``readout_enter`` and ``readout`` in
+                                                   the three cells that keep ``column_q``
+``readout_restart_column0``            AO21x1      sets ``column_q[0]`` at a restart out of
+                                                   reset
+``readout_restart_group_keep``         AND2x2      reset and no restart, in place of the reset
+                                                   at the ten next-state cells of
+                                                   ``group_column_q``
+=====================================  ==========  =============================================
+
+``flow/sbp_top/readout_restart.tcl`` reads ``10_eco.odb`` and its
+extraction and writes ``11_readout.odb``, after which ``flow/eco.tcl``
+writes the final database. It finds the scheduler's registers by their RTL
+names and the lane count from the spine's lanes. The cells that keep
+``column_q`` are those that read both the inverted core reset and the NOR
+of ``readout_enter`` and ``readout``, through the buffers on either. The
+reset pin of each ``group_column_q`` next-state cell is its one input on
+the core reset's buffer tree, and ``group_issue`` must be driven by an
+inverter. The stage fails when any of these is missing or ambiguous. Each
+moved pin puts its old and new net on the route list, and a cell that then
+drives nothing is removed with the cells that fed only it (none in this
+build). Placement, hold repair at the patch's ends, legalization, the
+route of the stage's own list, the wire comparison with the input and the
+extraction are shared with the full-scale stage (``flow/functional_eco.tcl``
+and ``flow/functional_eco_route.tcl``). No clock net may change beyond the
+nets that end a wire on a pin at a worker edge. After the extraction the
+stage times the patch's ends again and writes that slack into its summary.
+
+On release 1.2's top of run 27, with the stage at 4 threads (run 30):
+
+=============================================  ================
+figure                                         readout restart
+=============================================  ================
+cells added, removed, resized by the stage     6, 0, 0
+pins moved                                     15
+nets in the stage's list                       115
+of them the patch's (new, base)                14 (6, 8)
+beside the patch, new guides, worker edges     97, 0, 4
+router violations by pass                      290, 3, 1, 0
+base nets with changed wires (outside list)    86 (0)
+clock nets changed                             ``clknet_0`` of ``output_gclk``
+patch setup and hold slack, estimate            135.2 and 24.4 ps
+patch setup and hold slack, routed              105.4 and 24.2 ps
+threshold-voltage swaps after the stage         14
+sign-off ``nets_rerouted`` (both ECOs)          823 (release 1.2: 732)
+sign-off setup and hold slack                  21.4 and 6.2 ps
+TT clock-pin slew                              44.8 ps
+=============================================  ================
+
+The stage's slack before routing is read without wires on the new nets.
+A first form of the patch replaced the ``group_issue`` inverter (INVx5) by
+a NAND2x2 and read ``group_boundary`` into the restart, placed 60 um from
+its inverter. It estimated 161.6 ps of setup slack and routed to -119.3 ps
+at ``column_q[0]``, so the inverter is kept with a gate ahead of it, the
+restart reads no ``group_boundary``, and the cells nearest the registers
+are placed first. Note that the patch is equal to the RTL only with
+``readout_enter`` implying ``group_boundary``. A check that cuts the design
+at the scheduler's ports fails, and the flat comparison of the sign-off
+(``equiv``) passes.
 
 A fresh router session on the base
 ----------------------------------
@@ -681,6 +771,70 @@ tree, ``optimize_mirroring`` flipped a different few cells of one placement
 from run to run, with randomization on or off, depending on the load on the
 machine; from the written database it flipped the same cells in every run
 (``runs/records/09_repeatability.rst``).
+
+Repeatability of the detailed route
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The route stage of each level runs in two OpenROAD sessions. The first
+(``flow/route.tcl``, stage ``8_global``) computes pin access, routes
+globally, repairs timing twice with an incremental global route, checks
+antennas and writes ``8_global.odb``, which keeps the global routes as
+guides. The second (``flow/detail_route.tcl``, stage ``8_route``) reads that
+database, runs the detailed router for up to 64 passes, checks antennas and
+writes ``8_route.odb``. Both sessions run with 8 threads and address
+randomization off, like every other session, and start from a fixed
+environment (``ROUTE_ENV`` in the Makefile) that holds only ``PATH``,
+``LANG``, ``TMPDIR`` and ``FLOW_HOME`` besides the stage's ``LEVEL`` and
+``BUILD_DIR``.
+
+Two runs of the detailed router from one ``8_global.odb`` give the same
+wires. The global session can write a database whose bytes differ from run
+to run, with the same DEF and guides, and the detailed router gives the
+same wires from either.
+
+The detailed router queues the nets and pins named by each violation that
+it finds for rerouting and checking, and several of its queues are ordered
+by the objects' addresses. With address randomization off, the addresses
+follow from what the session allocated before. In a session that has
+already run pin access, global routing and repair, the router's objects for
+the nets and cells that repair added are made after multi-threaded steps,
+whose division of work among the threads changes from run to run. The
+order of the queue, and with it the wires, then changed from one run of the
+stage to the next with every input the same. A session that only reads the
+database builds all of the router's objects before its first
+multi-threaded step. The route stages take none of the caller's
+environment, whose size moves the heap and differs from build to build
+(make's jobserver name among it), although a router session with a
+300-byte larger environment gave the same wires.
+
+The flow does not fix the working folder, so two builds can be compared
+only from clones at paths of the same length, on one machine and with one
+OpenROAD build. The memory that the router prints after track assignment
+varies from run to run by up to 140 MB also when the wires are the same,
+and is no sign of a diverging route.
+
+=============================================  ================  ==============
+from run 27's ``7_cts.odb``, 8 threads, the    violations after  routed DEF
+router stopped after its first pass            the first pass
+=============================================  ================  ==============
+route stage in one session, run A              6,782             (not written)
+route stage in one session, run B              6,788             ``ec329ee3``
+detailed router alone, on A's database         6,783             ``a273f5b3``
+detailed router alone, on B's database         6,783             ``a273f5b3``
+detailed router alone, on A's database, with   6,783             ``a273f5b3``
+a 300-byte larger environment
+both route stages as make runs them            6,783             ``a273f5b3``
+as above, caller's environment 300 bytes       6,783             ``a273f5b3``
+larger and with a jobserver name
+=============================================  ================  ==============
+
+The probes (run 29) stopped the router after its first pass. A third route
+of the same ``7_cts.odb`` in one session (run 28, on a loaded machine) gave
+run 25's counts after its first pass, not run 27's. The cause lies in the
+tool, and the flow avoids it rather than removing it: the functional ECO
+stages still run the detailed router in the session that edits the
+database (one rerun of the readout stage on run 27's top gave the same
+database). A second machine and another OpenROAD build were not tried.
 
 Layout stream and views
 -----------------------
