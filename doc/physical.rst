@@ -830,7 +830,8 @@ larger and with a jobserver name
 
 The probes (run 29) stopped the router after its first pass. A third route
 of the same ``7_cts.odb`` in one session (run 28, on a loaded machine) gave
-run 25's counts after its first pass, not run 27's. The cause lies in the
+a third outcome, 6,784 violations after the first pass and 707 after the
+second (run 25: 6,782 and 714; run 27: 6,782 and 720). The cause lies in the
 tool, and the flow avoids it rather than removing it: the functional ECO
 stages still run the detailed router in the session that edits the
 database (one rerun of the readout stage on run 27's top gave the same
