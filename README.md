@@ -13,7 +13,10 @@ each, around a spine of about 18,700 cells with one Doppler lane, some
 117,700 cells and 48 memories in all. Release 1.1 added the `FULL_SCALE`
 flag in bit 10 of the report header (interface manual, Full-scale flag) as
 a functional ECO on the routed top of release 1.0. Release 1.2 is the same
-design with that ECO's route held to the nets that it changes.
+design with that ECO's route held to the nets that it changes. Release 1.3
+fixes the readout restart (a frame with no chain enabled in continuous
+mode could leave the block in READOUT) as a second functional ECO, on the
+top of release 1.2.
 
 ![routed top](runs/sbp_top_route.png)
 
@@ -24,26 +27,30 @@ the partition alone, and `runs/sbp_top_place.png` and
 `runs/sbp_part_place.png` show the placement of each level coloured by
 unit.
 
-**Release 1.2 is signed off at both levels.** It is run 27, one
-`make -j 2 signoff` of commit 6b35853 in a fresh clone with an empty build
-folder, with no pull and no step by hand (2 h 02 min on 15 CPUs):
-`SIGNOFF PASS sbp_part` (28 checks) and `SIGNOFF PASS sbp_top` (30
-checks, the frozen check and the goal on the ECO's rerouted nets among
-them), and every own check passed (12 of 12). On the same layouts
-the sign-off with `--release` (`make release-check`) gave `SIGNOFF PASS`
-at both levels (29 and 31 checks), `make views`, `make clock-reports` and
-`make images` passed, and the `--seed 2` mutant draws and the DRC review
-draws of both levels were run again (`runs/records/12_release_1_2.rst`).
-No database is kept in the repository, so the build laid out release 1.0's design again
-(the base, from release 1.0's RTL, which the build gets by reversing
-`eco/full_scale.patch` on a copy of `rtl/`) and applied the ECO to the
-base's routed top. The partition has release 1.1's content checksums; the
-top's base is release 1.1's up to its clock tree and then came out a
-little different from the detailed router (below). Memory timing and power
-rest on the kit's typical-only memory views and abstracts, so those
-figures are estimates. Commits after 6b35853 add documents, the checksum
-script and the release's records and pictures; none is an input of a
-stage.
+**Release 1.2 is signed off at both levels; release 1.3 is not yet.**
+Release 1.2 is run 27, one `make -j 2 signoff` of commit 6b35853 in a fresh
+clone with an empty build folder (2 h 02 min on 15 CPUs): `SIGNOFF PASS
+sbp_part` (28 checks) and `SIGNOFF PASS sbp_top` (30 checks), every own
+check (12 of 12), `--release` at both levels, `make views`, `make
+clock-reports`, `make images`, and the `--seed 2` mutant and DRC review
+draws (`runs/records/12_release_1_2.rst`). The layout figures below are run
+27's. Memory timing and power rest on the kit's typical-only memory views
+and abstracts, so those figures are estimates.
+
+Release 1.3 stands as follows. Its function is done: the interface
+manual's rule for a frame with no chain enabled, the model, the bench and
+the RTL fix, each in a commit of its own; the sign-off's bench, coverage and
+mutants, the sweep of every phase (`scripts/readout_sweep.sh`), the
+progress proof and the fix's mutants pass in CI on the delivered RTL, and
+the bench, the sweep and the proof fail on release 1.2's. The sources are
+now kept as the frozen design plus two patches (RTL freeze, below), which
+run 28 showed to change nothing of the layout up to the clock tree. The
+detailed route now runs in a session of its own, which made it repeat
+(run 29). The ECO stage ran on run 27's top with a partial sign-off (run
+30: equivalence, frozen, routing, slack, electrical and clocks pass,
+`nets_rerouted` 823 under a goal of 1,147). A whole build and sign-off of
+the release commit, which is release 1.3's proof, has not been run; it is
+the next work.
 
 ## Targets
 
@@ -114,35 +121,48 @@ from it.
 Closed: the specification, interface, physical design, verification,
 integration and design review manuals (`doc/`); the reference model and
 its generated cases; the full RTL of both levels, frozen at 97bd219 with
-release 1.1's header flag as the one change since (see below); the
-testbench of twelve runs with its mutants; constraints of both levels in
+release 1.1's header flag and release 1.3's readout-restart fix as the two
+changes since (see below); the testbench of twelve runs with its mutants; constraints of both levels in
 both modes; both levels from synthesis to GDS with scan chains, clock
 trees, hold repair, routing, fill and a timing ECO stage; release 1.0's
 design rebuilt as the base and the functional ECO on its routed top, held
 to its own nets; the whole sign-off of both levels, the frozen check and
 the goal on the ECO's rerouted nets among them (run 27); the proofs that
 the flag's last mutant changes no output (`scripts/full_scale_proof.sh`,
-in CI); flat timing of the assembly in both modes at SS and FF; the
+in CI); release 1.3's function with its sweep, progress proof and mutants
+(in CI); the detailed route's repeatability (run 29); flat timing of the assembly in both modes at SS and FF; the
 per-instance clock reports in both modes at SS, TT and FF (`make
 clock-reports`); the clock gate, hold buffer, SLVT, channel and scan shift
 checks on the routed levels; the hand-off views (`make views`) and the
 integration notes (`doc/integration.rst`); the bump array that the package
 must provide (interface manual, Integration).
 
-Open: nothing of the sign-off or of the hand-off. One row stands in
-`signoff/pending`, the project's own: the readout-restart defect below,
-found after the RTL freeze.
+Open: release 1.3's layout and its sign-off. The readout ECO stage
+(`flow/sbp_top/readout_restart.tcl`) has run only on run 27's top, with
+part of the sign-off (run 30); the frozen top's own sign-off
+(`signoff/sbp_top_base.toml`) has not run; and the release run of
+release 1.3 is still to come. `signoff/pending` is empty.
 
 Misses and known weaknesses:
 
-- with `CHAIN_ENABLE` = 0 and `MODE` = 1, a report whose last beat is taken
-  at scheduler phase 13 is followed by a report of a header and no data
-  beats, and the block stays in READOUT until a core reset, against the
-  interface manual's Report stream and Frame states.
-  `scripts/readout_restart_case.sh` reproduces it from the top's ports and
-  fails; it passes with `rpt_ready` high or at phases 12 and 14. The RTL
-  is not changed in this release, the run is kept out of CI, and the defect
-  stands in `signoff/pending` (verification manual, Misses);
+- release 1.2 hangs with `CHAIN_ENABLE` = 0 and `MODE` = 1 when a
+  report's last beat is taken at scheduler phase 13: the next report is a
+  header with no data beats and the block stays in READOUT until a core
+  reset. Release 1.3 fixes it in the read scheduler (verification manual,
+  Readout restart);
+- the sweep and the bench find the scheduler's phase at the ports from the
+  RTL's timing, which the interface manual does not state; the progress
+  proof is unbounded only in its k-induction, fails on release 1.2 through
+  a bounded search from a simulated first report, claims no bound under
+  back-pressure after the header, and three of the fix's five proven
+  mutants also rest on a reasoned, unproven argument (verification manual,
+  Progress proof);
+- the readout ECO's gates equal the RTL only because `readout_enter`
+  implies a group boundary; the sign-off's flat equivalence shows it, a
+  check cut at the scheduler's ports does not;
+- the detailed router's nondeterminism lies in the tool; the flow avoids it
+  by routing in a session of its own, and the functional ECO stages still
+  route in the session that edits the database;
 - the ECO's route changes the wires of 15 base nets outside the stage's
   list, which the router takes up beside the patch, and of two clock nets
   besides the flag's leaf, which end a wire on a pin at a worker edge and
@@ -150,11 +170,12 @@ Misses and known weaknesses:
 - the stage's own count of changed wires (584 base nets and 46 new ones)
   compares wire paths, vias and the number of the router's patches, and
   differs from the sign-off's 732, whose way of counting is its own;
-- the flow does not repeat at every stage: the top's detailed route came
-  out different from run 25's at the same thread count (714 against 720
-  violations after its first pass), so the top's routed views are new
-  files, while the partition repeated exactly. Repeatability rests on this
-  one machine (`runs/records/09_repeatability.rst`, and the release record);
+- release 1.2's top came out of the detailed router different from run
+  25's at the same thread count (714 against 720 violations after its
+  second pass). The cause is the router's order by address after other
+  multi-threaded work in one session (run 29); the two-session route has
+  repeated on the probes' first passes only, on this one machine and from
+  clones at paths of one length;
 - the flag's last mutant is proven on a copy of the packer whose clock
   gates are turned into enables, and the proofs rest on invariants written
   for one lane and a lane latency of 43, which the script checks (verification
@@ -195,12 +216,22 @@ not change.
 The RTL is frozen at commit 97bd219 (the magnitude's fold registered ahead
 of its squares, the last change that the runs called for). From then on an
 RTL change needs a reason from a report, a review or a failing test, named
-in its commit message, and CI runs coverage. The one change since then is
-release 1.1's header flag, asked for by the chip's firmware: the interface
-manual, the model, the testbench and the RTL each took it in a commit of
-its own, in that order. The change is kept as `eco/full_scale.patch`,
-which the build reverses on a copy of `rtl/` to lay out release 1.0's
-design as the ECO's base.
+in its commit message, and CI runs coverage.
+
+`rtl/`, `tb/`, `model/`, `tests/cases/` and `designs/` hold the frozen
+design as release 1.0 built it (commit 32f14e2: the freeze's RTL and the
+bench with its `reload` run), and make lays out the top's base from them.
+The two changes since are patches of RTL, model, bench, cases and design
+files in `eco/`, each made of commits in the order interface manual, model,
+testbench, RTL: release 1.1's header flag (`eco/full_scale.patch`, asked
+for by the chip's firmware) and release 1.3's readout-restart fix
+(`eco/readout_restart.patch`, from a failing run). `flow/eco_tree.sh`
+applies them in that order to a copy under `build/eco/` (`make
+eco-trees`), and a patch that does not apply stops the build. The
+delivered design is `build/eco/delivered`, which the sign-off of
+`sbp_top` and `sbp_part` and the function checks in CI read; each change is
+a functional ECO stage on the routed top. `signoff/sbp_top_base.toml` signs
+off the frozen top itself.
 
 ## Layout of the repository
 
@@ -208,15 +239,16 @@ design as the ECO's base.
 |---|---|
 | `doc/` | specification, interface, integration notes, physical design, verification and design review |
 | `rtl/` | SystemVerilog of both levels, one module a file |
-| `tb/` | top-level testbench, memory models, unit benches, and the directed run of the readout-restart miss (`tb/misses/`) |
-| `tests/formal/` | the two proofs of the header flag's last mutant |
+| `tb/` | top-level testbench, memory models and unit benches of the frozen design |
+| `tests/formal/` | the two proofs of the header flag's last mutant and the readout progress proof |
+| `tests/readout/` | the bench of the readout-restart sweep |
 | `model/` | bit-accurate reference model and the case generator |
 | `tests/cases/` | generated testbench cases |
-| `flow/` | constraints, ORFS settings and the project's own Tcl stages, the functional ECO among them (`flow/sbp_top/full_scale.tcl`) |
-| `eco/` | release 1.1's RTL change as a patch, which the build reverses to lay out release 1.0's design as the ECO's base |
-| `designs/`, `signoff/` | design files and sign-off configurations of both levels |
+| `flow/` | constraints, ORFS settings and the project's own Tcl stages, the functional ECOs among them (`flow/sbp_top/full_scale.tcl`, `flow/sbp_top/readout_restart.tcl`) |
+| `eco/` | the two late changes as patches, applied in order to a copy of the frozen sources |
+| `designs/`, `signoff/` | design files of the frozen design, and sign-off configurations of the partition, the frozen top (`sbp_top_base`) and the delivered top |
 | `scripts/` | floorplan check, own sign-off scripts, simulation scripts and CI script |
-| `runs/` | run table, run records, sign-off figures, layout pictures and the probes of run 26 (`runs/probes/`) |
+| `runs/` | run table, run records, sign-off figures, layout pictures and the probes of runs 26 and 29 (`runs/probes/`) |
 
 ## Tools
 
@@ -230,16 +262,18 @@ platform.
     make part-final part-views    # partition to GDS and its timing views
     make top-final top-views      # top to GDS with the partition merged
     make views                    # every hand-off view of both levels under build/handoff
-    make -j 2 signoff             # all of the above, then signoff --record on both levels and the own checks
+    make -j 2 signoff             # all of the above, then signoff --record on the partition, the frozen top and the delivered top, and the own checks
     make own-checks               # the project's own checks on the final layouts
-    make top-eco                  # the top's routed base, then the functional ECO on it
-    make release-check            # signoff --release on both levels' final layouts, each with its own --out
+    make eco-trees                # the frozen sources with eco/'s patches, under build/eco
+    make top-eco                  # the top's routed base, then both functional ECOs on it
+    make base-final               # the base's GDS, for the frozen top's sign-off
+    make release-check            # signoff --release on the three layouts, each with its own --out
     make clock-reports            # per-instance clock figures in both modes at SS, TT and FF
 
 `make handoff-gds`, `handoff-lef`, `handoff-lib`, `handoff-netlist`,
 `handoff-spef`, `handoff-sdc` and `handoff-odb` write one kind of view each, and `make
 images` the pictures in `runs/`. Stages are redone when the content of their
-inputs changes. `make signoff` fails unless both sign-off logs end in
+inputs changes. `make signoff` fails unless all three sign-off logs end in
 `SIGNOFF PASS` and the own checks pass; under `-j 2` the partition's
 sign-off runs beside the top's flow.
 
@@ -247,19 +281,19 @@ sign-off runs beside the top's flow.
 
     scripts/ci.sh
 
-It runs the model's self-test and the case check, every unit bench, the
-four-state run of the top bench under Icarus, the proofs that the FIFO's
-read-pointer synchronizer reset value and the window's pending bit reset
-value change no output, the two proofs of the header flag's last mutant
-and the flag's 69 mutants (`scripts/full_scale_proof.sh`,
-`scripts/full_scale_mutants.sh`, about 8 minutes together), the testbench
+It writes the delivered design's sources (`make eco-trees`) and runs, on
+them, the model's self-test and the case check, every unit bench, the
+four-state run of the top bench under Icarus and the readout-restart sweep
+(384 cases, about 1.5 minutes); the proofs that the FIFO's read-pointer
+synchronizer reset value and the window's pending bit reset value change no
+output; side by side, the header flag's two proofs and 69 mutants and the
+readout progress proof and 36 mutants (`scripts/full_scale_proof.sh`,
+`scripts/full_scale_mutants.sh`, `scripts/readout_proof.sh`,
+`scripts/readout_mutants.sh`, about 7 minutes together); the testbench
 with coverage and mutants under `signoff`, the partition's coverage, the
 partition through global placement, the floorplan and scan check, and the
-early sign-off of both levels. It ends with a line `ci: N passed, N
-failed`. The base's synthesis is part of it, so a shallow clone rebuilds
-release 1.0's RTL from `eco/full_scale.patch`.
+early sign-off of the partition and of the frozen top. It ends with a line
+`ci: N passed, N failed`, and prints each step's time.
 
-`scripts/readout_restart_case.sh` runs the directed case of the
-readout-restart miss (about 7 s). It fails on the RTL and is run by hand,
-not in CI (see the misses above). `scripts/layout_checksums.py` writes the
-content checksums that the release record keeps.
+`scripts/layout_checksums.py` writes the content checksums that the
+release records keep.
