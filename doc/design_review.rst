@@ -240,6 +240,78 @@ before its RTL and scripts were written.
      - closed: the frozen check of run 25 passed with the flag as the one
        exception (46 cells added, 0 removed, 0 moved, 1 resized)
 
+Release 1.3 plan
+----------------
+
+Release 1.3 fixes the readout restart as a second functional ECO on release
+1.2's top, and keeps the frozen design and its two late changes apart. The
+plan was read before the tests, the proof and the stage were written, and
+each case below is answered by a test or a run. The ids are this plan's
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - The sweep as regular runs of the sign-off's bench breaks its
+       twelve-run limit and 40-second budget, grows gatesim and mutants
+       past CI's aim and the release run's time, and the old case read the
+       scheduler inside ``dut``.
+     - medium
+     - The failing frames go into the existing ``quiet_chain`` run, with the
+       phase found at the ports from the header (``+last_phase=13``); the
+       sweep of 384 cases is a project script in CI
+       (``scripts/readout_sweep.sh``).
+     - closed: twelve runs in 13.6 s; ``quiet_chain`` fails on release
+       1.2's RTL and passes on the fix; the sweep fails 2 of 384 on release
+       1.2 and none on the fix
+   * - S-2
+     - A safety property "one header, then exactly 4,096 beats" holds on a
+       report that hangs after its header, so it cannot fail on release
+       1.2.
+     - high
+     - The property counts progress from the header with ``rpt_ready``
+       high: beat j by report cycle 55 + 4j, the last by 16,435, no second
+       header.
+     - closed: ``scripts/readout_proof.sh`` passes by k-induction on the
+       fix and finds the hang on release 1.2 (verification manual,
+       Progress proof)
+   * - S-3
+     - Giving ``signoff/sbp_top.toml`` to the frozen base would point the
+       own checks and clock reports at release 1.0's top, so neither ECO is
+       timed flat and new flops are never shifted.
+     - high
+     - ``sbp_top`` stays the delivered top; the frozen top is
+       ``sbp_top_base``. The readout patch adds no flop, so the scan chains
+       keep their length.
+     - open: the flat path through a readout gate and the scan shift
+       figures come with the first build that signs off release 1.3
+   * - S-4
+     - The RTL freeze commit (97bd219) lacks release 1.0's ``reload`` run
+       and case, so a bench taken from it fails at both levels.
+     - medium
+     - The frozen sources are taken from 32f14e2.
+     - closed: ``git diff 32f14e2`` of the five folders is empty, and the
+       full-scale patch on a copy gives 6b35853's files byte for byte
+       (run 28)
+   * - S-5
+     - With a detailed route that does not repeat, routed checksums cannot
+       show that the move changed nothing, and two agreeing builds do not
+       show the cause removed.
+     - high
+     - The move is held to byte equality up to ``7_cts.odb``; the route's
+       cause is shown by a pair of routes of one database that disagree in
+       one session and agree in the two-session flow.
+     - closed: run 28 (netlists and databases to ``7_cts.odb`` byte for
+       byte run 27's) and run 29 (6,782 against 6,788 in one session, the
+       same DEF from both in the new flow)
+
 Release 1.2 plan
 ----------------
 
