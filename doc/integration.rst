@@ -10,6 +10,31 @@ at both levels in run 27 (one ``make -j 2 signoff`` of commit 6b35853 in a
 fresh clone), and every figure below is from that run unless it names
 another.
 
+Release 1.3
+-----------
+
+Release 1.3 changes no port, register or target. It fixes the readout
+restart of release 1.2: with ``CHAIN_ENABLE`` = 0 and ``MODE`` = 1, a
+report whose last beat was taken at scheduler phase 13 (which needs
+``rpt_ready`` held low on it for 9 cycles, or 9 plus a multiple of 16) was
+followed by a header with no data beats, and the block stayed in READOUT
+until a core reset, a STOP and a START having no effect. Firmware that
+keeps at least one chain enabled, or runs with ``MODE`` = 0, never met it.
+A frame with no chain enabled now always sends a whole report of zero
+beats, as the interface manual (Frame states) states.
+
+Its views differ from release 1.2's as follows:
+
+- The netlist of the top gains six gates in ``u_spine/u_scheduler``
+  (``readout_restart_*``) and no register, so the scan chains keep their
+  length and order.
+- The detailed route of both levels now runs in a session of its own
+  (physical design manual, Repeatability), so the routed views of the
+  partition and the top are new files, whose figures come with the first
+  build that signs off release 1.3.
+- A second sign-off configuration, ``sbp_top_base``, signs off the frozen
+  top that both ECOs start from.
+
 Release 1.2
 -----------
 
