@@ -335,3 +335,36 @@ test, named in its commit message, and CI runs coverage.
      - 0 router violations; DRC 0 on 203 of 1,015 windows
      - 3,343 (46 cells added, 732 nets rerouted under a goal of 985, 3 clock nets changed); IR 1.38% VDD, 1.39% VSS; clock-pin slew 44.8 ps at TT; flat skew 78.3 ps
      - `release 1.2 <records/12_release_1_2.rst>`_
+   * - 28
+     - f7ed176
+     - both
+     - the frozen sources with eco/'s patches: fresh clone, empty build folder, make -j 2 top-cts; then the top's route stage in one session, as before
+     -
+     -
+     -
+     -
+     - 0 router violations (6,784 after the first pass, 707 after the second)
+     - every database from the floorplan to 7_cts.odb of both levels byte for byte run 27's; netlists byte for byte at run 27's paths
+     - `late changes <records/14_late_changes.rst>`_
+   * - 29
+     - 17917f7
+     - top
+     - route probes from run 27's 7_cts.odb at 8 threads, the router stopped after its first pass: the route stage in one session twice, the detailed router alone on each database and under a larger environment, the two new route stages
+     -
+     -
+     -
+     -
+     - one session 6,782 and 6,788; router alone 6,783 with one DEF in every case
+     -
+     - `route repeatability <records/13_route_repeatability.rst>`_
+   * - 30
+     - 17917f7
+     - top
+     - readout-restart ECO stage on run 27's top (scratch folder, 4 threads), then flow/eco.tcl; the sign-off's equiv, frozen, routing, slack, electrical and clocks checks: all pass
+     - +21.4
+     - 0
+     - +6.2
+     - 0
+     - 0 router violations (290 after the first pass)
+     - 6 cells added, 0 removed; nets_rerouted 823 for both ECOs under a goal of 1,147; clock-pin slew 44.8 ps at TT
+     - physical design manual, Functional ECO of release 1.3
