@@ -347,7 +347,7 @@ test, named in its commit message, and CI runs coverage.
      - every database from the floorplan to 7_cts.odb of both levels byte for byte run 27's; netlists byte for byte at run 27's paths
      - `late changes <records/14_late_changes.rst>`_
    * - 29
-     - 17917f7
+     - 0c40f25
      - top
      - route probes from run 27's 7_cts.odb at 8 threads, the router stopped after its first pass: the route stage in one session twice, the detailed router alone on each database and under a larger environment, the two new route stages
      -
@@ -358,7 +358,7 @@ test, named in its commit message, and CI runs coverage.
      -
      - `route repeatability <records/13_route_repeatability.rst>`_
    * - 30
-     - 17917f7
+     - 678dc69
      - top
      - readout-restart ECO stage on run 27's top (scratch folder, 4 threads), then flow/eco.tcl; the sign-off's equiv, frozen, routing, slack, electrical and clocks checks: all pass
      - +21.4
