@@ -45,12 +45,13 @@ step rd_sync_equiv scripts/rd_sync_equiv.sh
 step window_reset_equiv scripts/window_reset_equiv.sh
 
 # the late changes' proofs and mutants, side by side: the FULL_SCALE flag's
-# mutants with the two proofs of its survivor, and the readout restart's
-# progress proof, which must fail on release 1.2, with the fix's mutants.
-# Each takes up to four threads and keeps its own log
+# mutants, which run scripts/full_scale_proof.sh on their survivor and fail
+# with it, and the readout restart's progress proof, which must fail on
+# release 1.2, with the fix's mutants. Each takes up to four threads and
+# keeps its own log
 late=build/ci_late
 mkdir -p "$late"
-late_steps=(full_scale_proof full_scale_mutants readout_proof readout_mutants)
+late_steps=(full_scale_mutants readout_proof readout_mutants)
 for name in "${late_steps[@]}"; do
   (
     start=$SECONDS
