@@ -367,4 +367,4 @@ test, named in its commit message, and CI runs coverage.
      - 0
      - 0 router violations (290 after the first pass)
      - 6 cells added, 0 removed; nets_rerouted 823 for both ECOs under a goal of 1,147; clock-pin slew 44.8 ps at TT
-     - physical design manual, Functional ECO of release 1.3
+     - `readout ECO <records/15_readout_eco.rst>`_
