@@ -56,6 +56,34 @@ set status [catch {
     }
   }
 
+  # paths through the functional ECOs' cells
+  # the top's netlist is the delivered one, so every late change lies on
+  # timed paths of the assembly
+  if {[info exists ::env(CHECK_THROUGH)]} {
+    set through $reports/through.rpt
+    close [open $through w]
+    foreach pattern $::env(CHECK_THROUGH) {
+      set pins [get_pins -quiet -filter "direction == output" $pattern/*]
+      if {![llength $pins]} {
+        error "no cell output matches $pattern"
+      }
+      foreach {side check} $sides {
+        set ends [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -sort_by_slack]
+        if {![llength $ends]} {
+          error "no $check path runs through $pattern"
+        }
+        set end [lindex $ends 0]
+        puts [format "flat timing %s %s %s through %s: worst %+.1f ps from %s to %s" $mode $corner $check \
+                $pattern [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+                [get_full_name [get_property $end endpoint]]]
+        set file [open $through a]
+        puts $file "\n$check through $pattern"
+        close $file
+        report_checks -path_delay $side -through $pins -format full_clock_expanded >> $through
+      }
+    }
+  }
+
   if {$failures} {
     error "$failures slack limits missed"
   }

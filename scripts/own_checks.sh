@@ -49,6 +49,13 @@ check() {
   fi
 }
 
+# cells of the functional ECOs, which the flat timing must find on paths in
+# the func mode (scan shift holds their inputs by case analysis)
+through="u_spine/u_packer/full_scale_q* u_spine/u_scheduler/readout_restart_*"
+if [ "$stage" = placed ]; then
+  through=""
+fi
+
 openroad_run=(openroad -threads "$threads" -no_init -no_splash -exit)
 sta_run=(sta -threads "$threads" -no_init -no_splash -exit)
 
@@ -71,6 +78,7 @@ fi
 for mode in func shift; do
   for corner in SS FF; do
     check "flat_timing $mode $corner" env SIGNOFF_MODE=$mode CHECK_CORNER=$corner CHECK_CLOCKS=$clocks \
+      CHECK_THROUGH="$([ $mode = func ] && echo "$through")" \
       CHECK_REPORTS="$out/timing/${mode}_$corner" CHECK_MEMORY_VIEWS=$flow/views \
       CHECK_PART_NETLIST="$part_netlist" CHECK_TOP_NETLIST="$top_netlist" \
       CHECK_PART_SPEF="$(spef sbp_part $corner)" CHECK_TOP_SPEF="$(spef sbp_top $corner)" \
