@@ -1181,7 +1181,13 @@ driver with a load has no parasitics (tie cells and unused memory outputs
 have none) and when a constraint matches nothing. It then fails on a slack
 below the limit or on a check with no constrained path. Besides WNS and TNS,
 it reports the worst path into and out of each partition instance, through
-that instance's pins. Full reports are written to
+that instance's pins. In the func mode it also reports the worst setup and
+hold path through the outputs of each functional ECO's cells (the flag
+register ``u_spine/u_packer/full_scale_q*`` and the readout gates
+``u_spine/u_scheduler/readout_restart_*``), and fails when a pattern
+matches no cell or no path, so the check shows that it times the delivered
+top. On release 1.2's layout (run 27) it found the flag's paths and failed
+on the readout gates, which that layout lacks. Full reports are written to
 ``timing/MODE_CORNER``.
 
 Clock reports
