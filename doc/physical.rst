@@ -828,7 +828,13 @@ as above, caller's environment 300 bytes       6,783             ``a273f5b3``
 larger and with a jobserver name
 =============================================  ================  ==============
 
-The probes (run 29) stopped the router after its first pass. A third route
+The probes (run 29) stopped the router after its first pass. The whole
+route was then run twice from one ``7_cts.odb`` of the new flow's build
+(run 31), by make in the build and by ``runs/probes/route_stages.sh`` in a
+second clone at a path of the same length, side by side: both took 6,925,
+802, 527, 11, 1, 1 and 0 violations over their seven passes and wrote the
+same ``8_route.odb`` byte for byte, from ``8_global.odb`` files whose bytes
+differed. A third route
 of the same ``7_cts.odb`` in one session (run 28, on a loaded machine) gave
 a third outcome, 6,784 violations after the first pass and 707 after the
 second (run 25: 6,782 and 714; run 27: 6,782 and 720). The cause lies in the

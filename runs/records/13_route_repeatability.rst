@@ -81,3 +81,12 @@ probe). A full route of the new stages was not run, so its pass count and
 the sign-off of a routed top from it are not known. The partition's route
 stages were not run either. A clone at a path of another length, a second
 machine and another OpenROAD build were not tried.
+
+A whole route of the new stages followed in run 31. Its build routed the
+top by make, and ``runs/probes/route_stages.sh`` routed the same
+``7_cts.odb`` (copied with the partition's and memories' views) in a
+second clone at a path of the same length, both at once on the loaded
+machine. Both took 6,925, 802, 527, 11, 1, 1 and 0 violations over seven
+passes, and their ``8_route.odb`` files are the same bytes (``f8b17d8a``),
+with the same DEF (``33a9ea84``), while their ``8_global.odb`` files
+differ in bytes.
