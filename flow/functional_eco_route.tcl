@@ -30,7 +30,8 @@ foreach inst $new_cells {
 set patch_nets [dict size $touched_nets]
 
 # signal nets of the cells within 1.5 um of a new cell, whose pins may lie
-# under the patch's access; clock nets stay as they are
+# under the patch's access; clock nets keep their wires, but the router may
+# take up one of them beside the patch, so their names are kept
 set neighbour_margin [expr {round(1.5 * $dbu)}]
 set patch_areas {}
 foreach inst $new_cells {
@@ -39,6 +40,7 @@ foreach inst $new_cells {
                          [expr {[$box xMax] + $neighbour_margin}] [expr {[$box yMax] + $row_height}]]
 }
 set neighbour_nets 0
+set neighbour_clocks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER" || [$master isBlock] || [dict exists $patch_cells $inst]} {
@@ -55,6 +57,8 @@ foreach inst [$block getInsts] {
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $touched_nets [$net getName]]} {
         dict set touched_nets [$net getName] $net
         incr neighbour_nets
+      } elseif {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getName] ni $neighbour_clocks} {
+        lappend neighbour_clocks [$net getName]
       }
     }
     break
@@ -245,21 +249,33 @@ foreach {line name} [regexp -all -inline -line {^net \S+ (\S+)$} $text] {
   }
 }
 
-# clock nets: those in allowed_clocks and the edge nets may change
+# clock nets: those in allowed_clocks, the edge nets and the clock nets of
+# the cells within 1.5 um of a new cell, which the router can take up beside
+# the patch, may change; each is named with its reason
 set changed_clocks [regexp -all -inline -line {^net CLOCK (\S+)$} $text]
 set clock_names {}
+set clock_reasons {}
 foreach {line name} $changed_clocks {
   lappend clock_names $name
+  if {$name in $allowed_clocks} {
+    lappend clock_reasons "$name (the stage's own)"
+  } elseif {$name in $edge_clocks} {
+    lappend clock_reasons "$name (wire end on a pin at a worker edge)"
+  } elseif {$name in $neighbour_clocks} {
+    lappend clock_reasons "$name (beside the patch, taken up by the router)"
+  } else {
+    lappend clock_reasons "$name (not allowed)"
+  }
 }
 set file [open $reports/summary.rpt a]
 puts $file "wires changed on $changed_nets base nets, $added_nets new nets, [llength $outside] of them outside the stage's list: $outside"
-puts $file "clock nets changed: [llength $clock_names] $clock_names"
+puts $file "clock nets changed: [llength $clock_names] [join $clock_reasons {, }]"
 close $file
-puts "$eco_label: wires changed on $changed_nets base nets, $added_nets new nets, clock nets $clock_names"
-set allowed [concat $allowed_clocks $edge_clocks]
+puts "$eco_label: wires changed on $changed_nets base nets, $added_nets new nets, clock nets [join $clock_reasons {, }]"
+set allowed [concat $allowed_clocks $edge_clocks $neighbour_clocks]
 foreach name $clock_names {
   if {$name ni $allowed} {
-    error "$eco_label: clock net $name changed, where only $allowed may"
+    error "$eco_label: clock net $name changed, where only the stage's own, the edge nets and the clock nets beside the patch may"
   }
 }
 

@@ -33,7 +33,11 @@ set placement_options {-max_displacement {1000 300}}
 # the limit with a 10% margin (run 17); with 30% none is over (run 19)
 set repair_slew_margin 30
 set hold_margin 5
-set route_hold_margin 10
+# hold repair on the global route's estimate aims 20 ps high: with the
+# detailed route in its own session the command ports' paths into the
+# decoder lost 10.4 ps from the estimate to the extraction and read -2.7 ps
+# at the sign-off with a margin of 10 (run 31)
+set route_hold_margin 20
 
 # routing and fill
 set routing_adjustment 0.25
