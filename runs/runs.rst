@@ -368,3 +368,14 @@ test, named in its commit message, and CI runs coverage.
      - 0 router violations (290 after the first pass)
      - 6 cells added, 0 removed; nets_rerouted 823 for both ECOs under a goal of 1,147; clock-pin slew 44.8 ps at TT
      - `readout ECO <records/15_readout_eco.rst>`_
+   * - 31
+     - 678dc69
+     - both
+     - first whole build of the two-session route in run 28's clone, make -j 2 signoff: SIGNOFF PASS sbp_part (28 checks); sbp_top_base failed slack only (hold -2.7 at FF on the command ports); the full-scale ECO stage stopped on a clock net that the router took up beside the patch
+     - +12.6
+     - 0
+     - -2.7
+     - 0
+     - 0 router violations (6,925 after the first pass, the same in a second route of one 7_cts.odb)
+     - 3,336.7 (base)
+     - `first build of 1.3 <records/16_first_build_1_3.rst>`_
