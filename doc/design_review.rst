@@ -290,8 +290,9 @@ own.
      - ``sbp_top`` stays the delivered top; the frozen top is
        ``sbp_top_base``. The readout patch adds no flop, so the scan chains
        keep their length.
-     - open: the flat path through a readout gate and the scan shift
-       figures come with the first build that signs off release 1.3
+     - closed: run 32's own flat timing found the worst setup path through
+       the readout gates at +143.4 ps (``phase_q[3]`` to ``column_q[0]``)
+       and hold at +128.7 ps, and fails on a layout without them (run 27)
    * - S-4
      - The RTL freeze commit (97bd219) lacks release 1.0's ``reload`` run
        and case, so a bench taken from it fails at both levels.

@@ -379,3 +379,14 @@ test, named in its commit message, and CI runs coverage.
      - 0 router violations (6,925 after the first pass, the same in a second route of one 7_cts.odb)
      - 3,336.7 (base)
      - `first build of 1.3 <records/16_first_build_1_3.rst>`_
+   * - 32
+     - 2c72e2a
+     - both
+     - development build of release 1.3 in run 31's clone after its fixes, make -j 2 signoff: SIGNOFF PASS sbp_top_base (29 checks) and sbp_top (30 checks, frozen and goals among them), sbp_part from run 31; own checks
+     - +14.1
+     - 0
+     - +4.5
+     - 0
+     - 0 router violations (7,086 after the first pass); DRC 0 on the sign-off's windows
+     - 3,571.9 (50 cells added, 970 nets rerouted under a goal of 1,147, 3 clock nets changed); IR 1.39%; clock-pin slew 38.7 ps at TT
+     - `release 1.3 proven on a build <records/17_dev_build_1_3.rst>`_
