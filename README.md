@@ -27,7 +27,7 @@ the partition alone, and `runs/sbp_top_place.png` and
 `runs/sbp_part_place.png` show the placement of each level coloured by
 unit.
 
-**Release 1.2 is signed off at both levels; release 1.3 is not yet.**
+**Release 1.2 is signed off at both levels; release 1.3 is not released yet.**
 Release 1.2 is run 27, one `make -j 2 signoff` of commit 6b35853 in a fresh
 clone with an empty build folder (2 h 02 min on 15 CPUs): `SIGNOFF PASS
 sbp_part` (28 checks) and `SIGNOFF PASS sbp_top` (30 checks), every own
@@ -37,20 +37,25 @@ draws (`runs/records/12_release_1_2.rst`). The layout figures below are run
 27's. Memory timing and power rest on the kit's typical-only memory views
 and abstracts, so those figures are estimates.
 
-Release 1.3 stands as follows. Its function is done: the interface
-manual's rule for a frame with no chain enabled, the model, the bench and
-the RTL fix, each in a commit of its own; the sign-off's bench, coverage and
-mutants, the sweep of every phase (`scripts/readout_sweep.sh`), the
-progress proof and the fix's mutants pass in CI on the delivered RTL, and
-the bench, the sweep and the proof fail on release 1.2's. The sources are
-now kept as the frozen design plus two patches (RTL freeze, below), which
-run 28 showed to change nothing of the layout up to the clock tree. The
-detailed route now runs in a session of its own, which made it repeat
-(run 29). The ECO stage ran on run 27's top with a partial sign-off (run
-30: equivalence, frozen, routing, slack, electrical and clocks pass,
-`nets_rerouted` 823 under a goal of 1,147). A whole build and sign-off of
-the release commit, which is release 1.3's proof, has not been run; it is
-the next work.
+Release 1.3 is proven on a development build but not released. Its
+function is done: the interface manual's rule for a frame with no chain
+enabled, the model, the bench and the RTL fix, each in a commit of its own;
+the sign-off's bench, coverage and mutants, the sweep of every phase
+(`scripts/readout_sweep.sh`), the progress proof and the fix's mutants pass
+in CI on the delivered RTL, and the bench, the sweep and the proof fail on
+release 1.2's. The sources are kept as the frozen design plus two patches
+(RTL freeze, below), which changed nothing of the layout up to the clock
+tree (run 28). The detailed route now runs in a session of its own, which
+made it repeat (runs 29 and 31); that changed the partition's layout, so
+the top was laid out again and its hold repair was raised (run 31). Run 32,
+`make -j 2 signoff` of commit 2c72e2a in a development clone, gave `SIGNOFF
+PASS sbp_top_base` (29 checks) and `SIGNOFF PASS sbp_top` (30 checks: 50
+cells added, `nets_rerouted` 970 under a goal of 1,147, setup +14.1 ps,
+hold +4.5 ps), with `SIGNOFF PASS sbp_part` (28 checks) from run 31
+(`runs/records/17_dev_build_1_3.rst`). The release run of release 1.3 (one
+`make signoff` from a fresh clone, then the release checks, views, clock
+reports, images and review draws) has not been run; the targets below stay
+release 1.2's until it has.
 
 ## Targets
 
@@ -137,11 +142,10 @@ checks on the routed levels; the hand-off views (`make views`) and the
 integration notes (`doc/integration.rst`); the bump array that the package
 must provide (interface manual, Integration).
 
-Open: release 1.3's layout and its sign-off. The readout ECO stage
-(`flow/sbp_top/readout_restart.tcl`) has run only on run 27's top, with
-part of the sign-off (run 30); the frozen top's own sign-off
-(`signoff/sbp_top_base.toml`) has not run; and the release run of
-release 1.3 is still to come. `signoff/pending` is empty.
+Open: the release run of release 1.3, with its release checks, views,
+clock reports, images, `--seed 2` mutant draws and DRC review draws, and
+the release record with its checksums. Run 32 signed off the three
+configurations on a development build; `signoff/pending` is empty.
 
 Misses and known weaknesses:
 
@@ -163,6 +167,14 @@ Misses and known weaknesses:
 - the detailed router's nondeterminism lies in the tool; the flow avoids it
   by routing in a session of its own, and the functional ECO stages still
   route in the session that edits the database;
+- the top's hold repair on the global route now aims 20 ps high to close
+  the command ports' hold after extraction (run 31 read -2.7 ps), which
+  added about 3,100 hold buffers over the whole top (6.9% of its cell area
+  in the flow's count), where only 14 endpoints needed them; a repair
+  aimed at those paths alone was not written;
+- the full-scale ECO's router took up two clock nets beside its patch in
+  run 32, which the stage accepts by name because a cell on each lies
+  within 1.5 um of a new cell;
 - the ECO's route changes the wires of 15 base nets outside the stage's
   list, which the router takes up beside the patch, and of two clock nets
   besides the flag's leaf, which end a wire on a pin at a worker edge and
