@@ -30,8 +30,11 @@ Its views differ from release 1.2's as follows:
   length and order.
 - The detailed route of both levels now runs in a session of its own
   (physical design manual, Repeatability), so the routed views of the
-  partition and the top are new files, whose figures come with the first
-  build that signs off release 1.3.
+  partition and the top are new files. On the development build (run 32)
+  the partition read setup +3.4 ps and hold +8.0 ps, and the top setup
+  +14.1 ps, hold +4.5 ps, a clock-pin slew of 38.7 ps at TT, 389.5 mW and
+  a drop of 1.39%, with about 3,100 more hold buffers than release 1.2.
+  The release run's figures replace these.
 - A second sign-off configuration, ``sbp_top_base``, signs off the frozen
   top that both ECOs start from.
 

@@ -468,7 +468,9 @@ routing takes M2 up to the
 level's top layer (M6 in the partition, M7 at the top, whose M8 and M9 carry
 power only), clock nets from M4, with every layer's capacity reduced by a
 quarter. The router stops on any overflow. Timing is then repaired twice on
-the routed estimate, setup first and then hold with a margin of 15 ps,
+the routed estimate, setup first and then hold with a margin of 10 ps in
+the partition and 20 ps at the top, where the command ports' paths lost
+10.4 ps from the estimate to the extraction (run 31),
 each round followed by legalization and an incremental global route,
 because the first round's rerouting moves the memory clock wires enough to
 open new hold misses. Antennas are checked (the kit's LEF has no rules),
