@@ -54,7 +54,9 @@ clock-pin slew at TT 38.7 ps, power 389.5 mW, drop 1.39%, DRC 0 on its
 windows, coverage 99.5% and 98.8%, mutants 100% and 100%. The frozen figures
 against the base: 50 cells added, 0 removed, 0 resized, 0 moved, no change of
 ports, pins, pin order, outline or clock tree, and ``nets_rerouted`` 970
-under the goal of 1,147. ``SIGNOFF PASS sbp_part`` stands from run 31.
+under the goal of 1,147. The partition's sign-off ran again on its
+unchanged layout and gave ``SIGNOFF PASS sbp_part`` (28 checks) with run
+31's figures.
 
 Not run on this build: ``make release-check``, ``make views``, ``make
 clock-reports``, ``make images`` and the ``--seed 2`` and DRC review draws.
