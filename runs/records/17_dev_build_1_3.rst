@@ -58,5 +58,18 @@ under the goal of 1,147. The partition's sign-off ran again on its
 unchanged layout and gave ``SIGNOFF PASS sbp_part`` (28 checks) with run
 31's figures.
 
+Own checks
+----------
+
+The flat timing read func SS setup +14.1 ps and hold +15.2 ps and passed at
+FF and in shift. Through the readout gates its worst setup path ran from
+``phase_q[3]`` to ``column_q[0]`` at +143.4 ps and its worst hold path at
++128.7 ps; through the flag register +595.5 ps and +94.1 ps. The flat clock
+figures at SS: 28,492 flops at 393.7 to 471.1 ps, skew 77.5 ps. Hold buffers
+take 7.37% of the top's cell area (3,613 cells, limit under 10%), SLVT
+18.28% of the assembly, the widest channel 8.664 um. The scan chains keep
+release 1.2's lengths (the spine's 948, 948, 949 and 945 flops, 3,790 scan
+flops at the top), since the readout patch adds no flop.
+
 Not run on this build: ``make release-check``, ``make views``, ``make
 clock-reports``, ``make images`` and the ``--seed 2`` and DRC review draws.
