@@ -382,7 +382,7 @@ test, named in its commit message, and CI runs coverage.
    * - 32
      - 2c72e2a
      - both
-     - development build of release 1.3 in run 31's clone after its fixes, make -j 2 signoff: SIGNOFF PASS sbp_part (28 checks), sbp_top_base (29 checks) and sbp_top (30 checks, frozen and goals among them); own checks
+     - development build of release 1.3 in run 31's clone after its fixes, make -j 2 signoff: SIGNOFF PASS sbp_part (28 checks), sbp_top_base (29 checks) and sbp_top (30 checks, frozen and goals among them); own checks 12 of 12
      - +14.1
      - 0
      - +4.5

@@ -61,7 +61,8 @@ unchanged layout and gave ``SIGNOFF PASS sbp_part`` (28 checks) with run
 Own checks
 ----------
 
-The flat timing read func SS setup +14.1 ps and hold +15.2 ps and passed at
+All twelve passed, and ``make signoff`` ended with status 0. The flat
+timing read func SS setup +14.1 ps and hold +15.2 ps and passed at
 FF and in shift. Through the readout gates its worst setup path ran from
 ``phase_q[3]`` to ``column_q[0]`` at +143.4 ps and its worst hold path at
 +128.7 ps; through the flag register +595.5 ps and +94.1 ps. The flat clock
@@ -70,6 +71,10 @@ take 7.37% of the top's cell area (3,613 cells, limit under 10%), SLVT
 18.28% of the assembly, the widest channel 8.664 um. The scan chains keep
 release 1.2's lengths (the spine's 948, 948, 949 and 945 flops, 3,790 scan
 flops at the top), since the readout patch adds no flop.
+
+Excerpts: ``runs/reports/signoff_run32.txt`` (the three sign-offs' verdict
+lines and the own checks) and ``runs/reports/eco_stages_run32.txt`` (both
+ECO stages' summaries).
 
 Not run on this build: ``make release-check``, ``make views``, ``make
 clock-reports``, ``make images`` and the ``--seed 2`` and DRC review draws.
