@@ -187,7 +187,8 @@ fi
       wait -n || true
       running=$((running - 1))
     fi
-    mutant "$folder" &
+    # the verdict and the logs stay; the compiled bench (about 400 MB) goes
+    { mutant "$folder"; rm -rf "$folder/obj"; } &
     running=$((running + 1))
   done
   wait

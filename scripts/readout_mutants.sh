@@ -182,7 +182,8 @@ pool() {
       wait -n || true
       running=$((running - 1))
     fi
-    "$command" "$folder" &
+    # the verdict and the logs stay; a compiled bench goes
+    { "$command" "$folder"; rm -rf "$folder/obj"; } &
     running=$((running + 1))
   done
   wait
