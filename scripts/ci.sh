@@ -6,8 +6,9 @@ export TMPDIR=/tmp
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 passed=0
 failed=0
-# the mutant scripts and the sign-off's folders take about 20 GB of build/ at
-# their peak; a full disk shows as failed steps, so the space is printed first
+# build/ grows to about 2 GB (the mutant scripts delete each compiled bench
+# once it has a verdict); a full disk shows as failed steps, so the space is
+# printed first
 echo "ci: $(df -Ph . | awk 'NR == 2 {print $4}') free on the disk of $(pwd)"
 failures=()
 
