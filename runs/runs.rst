@@ -8,7 +8,7 @@ any hold repair and only show what the repair will face. Memory timing rests
 on the kit's typical-only views with a 10% derate, so every timing figure
 here is an estimate. Overflow is the placer's routability estimate until
 global routing has run. The pictures in this folder are written by
-``make images`` from the databases and GDS of run 27: the placement of each
+``make images`` from the databases and GDS of run 33: the placement of each
 level coloured by unit (``sbp_part_place.png``, ``sbp_top_place.png``,
 by ``flow/place_image.tcl`` and ``flow/place_image.py``) and the routed
 layout of each level from its final GDS, with the partition's layout merged
@@ -390,3 +390,14 @@ test, named in its commit message, and CI runs coverage.
      - 0 router violations (7,086 after the first pass); DRC 0 on the sign-off's windows
      - 3,571.9 (50 cells added, 970 nets rerouted under a goal of 1,147, 3 clock nets changed); IR 1.39%; clock-pin slew 38.7 ps at TT
      - `release 1.3 proven on a build <records/17_dev_build_1_3.rst>`_
+   * - 33
+     - 7a41e56
+     - both
+     - release 1.3: fresh clone, empty build folder, one make -j 2 signoff (2 h 39 min); SIGNOFF PASS sbp_part (28 checks), sbp_top_base (29 checks) and sbp_top (30 checks, frozen and goals among them); own checks 12 of 12; --release PASS for all three (29, 31, 30 checks); make views, make clock-reports, make images; --seed 2 mutants and DRC review draws of both levels; every database and checksum equal to run 32's but the top's 8_global.odb
+     - +14.1
+     - 0
+     - +4.5
+     - 0
+     - 0 router violations; DRC 0 on the sign-off's windows and on the review draws
+     - 3,571.9 (50 cells added, 970 nets rerouted under a goal of 1,147); IR 1.39%; clock-pin slew 38.7 ps at TT
+     - `release 1.3 <records/18_release_1_3.rst>`_
