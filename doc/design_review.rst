@@ -290,9 +290,10 @@ own.
      - ``sbp_top`` stays the delivered top; the frozen top is
        ``sbp_top_base``. The readout patch adds no flop, so the scan chains
        keep their length.
-     - closed: run 32's own flat timing found the worst setup path through
-       the readout gates at +143.4 ps (``phase_q[3]`` to ``column_q[0]``)
-       and hold at +128.7 ps, and fails on a layout without them (run 27)
+     - closed: the own flat timing of runs 32 and 33 found the worst setup
+       path through the readout gates at +143.4 ps (``phase_q[3]`` to
+       ``column_q[0]``) and hold at +128.7 ps, and fails on a layout without
+       them (run 27)
    * - S-4
      - The RTL freeze commit (97bd219) lacks release 1.0's ``reload`` run
        and case, so a bench taken from it fails at both levels.
@@ -311,7 +312,8 @@ own.
        one session and agree in the two-session flow.
      - closed: run 28 (netlists and databases to ``7_cts.odb`` byte for
        byte run 27's) and run 29 (6,782 against 6,788 in one session, the
-       same DEF from both in the new flow)
+       same DEF from both in the new flow); the release run (run 33)
+       repeated run 32's databases and checksums
 
 Release 1.2 plan
 ----------------

@@ -30,11 +30,16 @@ Its views differ from release 1.2's as follows:
   length and order.
 - The detailed route of both levels now runs in a session of its own
   (physical design manual, Repeatability), so the routed views of the
-  partition and the top are new files. On the development build (run 32)
-  the partition read setup +3.4 ps and hold +8.0 ps, and the top setup
-  +14.1 ps, hold +4.5 ps, a clock-pin slew of 38.7 ps at TT, 389.5 mW and
-  a drop of 1.39%, with about 3,100 more hold buffers than release 1.2.
-  The release run's figures replace these.
+  partition and the top are new files. In the release run (run 33) the
+  partition read setup +3.4 ps and hold +8.0 ps at sign-off, and the top
+  setup +14.1 ps, hold +4.5 ps, a clock-pin slew of 38.7 ps at TT, 389.5 mW
+  and a drop of 1.39%, with about 3,100 more hold buffers than release 1.2
+  (the route's hold margin was raised from 10 to 20 ps). The core clock's
+  flat insertion at SS is 393.7 to 471.1 ps (skew 77.5 ps), against 389.4
+  to 467.7 ps in release 1.2 (run 27).
+- The content checksums of the views' layouts are in the release record
+  (``runs/checksums_run33.txt``); a rebuild of the release commit on this
+  machine gave the same files (runs 32 and 33).
 - A second sign-off configuration, ``sbp_top_base``, signs off the frozen
   top that both ECOs start from.
 

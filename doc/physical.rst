@@ -95,13 +95,13 @@ out its top from them up to ``9_eco.odb``, the base. Each late change is one
 patch of RTL, model, bench, cases and design files in ``eco/``, applied by
 ``flow/eco_tree.sh`` in this order to a copy under ``build/eco/``:
 
-==========================  =======  ===============================================
-patch                       release  change
-==========================  =======  ===============================================
-``eco/full_scale.patch``    1.1      ``FULL_SCALE`` in bit 10 of the report header
-``eco/readout_restart.patch``  1.3   the read scheduler's column walk restarts in
-                                     the cycle of ``readout_enter``
-==========================  =======  ===============================================
+=============================  =======  ===============================================
+patch                          release  change
+=============================  =======  ===============================================
+``eco/full_scale.patch``       1.1      ``FULL_SCALE`` in bit 10 of the report header
+``eco/readout_restart.patch``  1.3      the read scheduler's column walk restarts in
+                                        the cycle of ``readout_enter``
+=============================  =======  ===============================================
 
 A patch that does not apply exactly stops the build. ``build/eco/delivered``
 takes both and is the function that is delivered; its design files, with
@@ -775,7 +775,7 @@ machine; from the written database it flipped the same cells in every run
 (``runs/records/09_repeatability.rst``).
 
 Repeatability of the detailed route
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The route stage of each level runs in two OpenROAD sessions. The first
 (``flow/route.tcl``, stage ``8_global``) computes pin access, routes
@@ -844,6 +844,17 @@ tool, and the flow avoids it rather than removing it: the functional ECO
 stages still run the detailed router in the session that edits the
 database (one rerun of the readout stage on run 27's top gave the same
 database). A second machine and another OpenROAD build were not tried.
+
+A whole build from a fresh start also agreed with an earlier one: the
+release run (run 33, commit 7a41e56 in a new clone and an empty build
+folder) wrote every database of both levels, from ``2_floorplan.odb`` to
+``final.odb``, with the same bytes as the development build of runs 31 and
+32 (the partition's stages from run 31 at commit 678dc69, the top's from
+run 32 at commit 2c72e2a, each with the release commit's stage inputs, in
+another clone at a path of the same length), except the top's
+``8_global.odb``, and the final DEF, GDS and SPEF of both levels have run
+32's content checksums. The functional ECO stages, which still route
+in their editing session, gave the same databases in both builds too.
 
 Layout stream and views
 -----------------------

@@ -539,7 +539,11 @@ partition, seed 2  29 of 30     19 of 20       two, listed under Misses
 
 On release 1.2 (run 27, commit 6b35853) both ``--seed 2`` draws were run
 once more and left the same survivors (29 of 30 and 18 of 20 at the top in
-371 s, 29 of 30 and 19 of 20 in the partition in 189 s).
+371 s, 29 of 30 and 19 of 20 in the partition in 189 s). On release 1.3
+(run 33, commit 7a41e56, the delivered design) they left the same
+survivors again (29 of 30 and 18 of 20 at the top in 450 s, 29 of 30 and
+19 of 20 in the partition in 196 s, with 3 threads each beside the release
+build).
 
 Both draws had left 27 of 30 and 18 of 20 before the runs of the test plan
 took their present form. These survivors are now caught:

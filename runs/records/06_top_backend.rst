@@ -8,7 +8,7 @@ figures are the flow's own (estimates at the clock tree and global route,
 OpenRCX after routing); sign-off figures are the sign-off command's.
 
 Run 15: clock tree and global route on the committed flow of run 9
------------------------------------------------------------------
+------------------------------------------------------------------
 
 The tree met the partitions' mean latency (spine mean 410.8 ps against the
 partition pins' 152.6 ps plus 262.5 ps inside), but:

@@ -18,16 +18,16 @@ build folder ran ``make -j 2 top-cts`` at 8 threads (17:46 to 18:40, on a
 machine shared with other work), and its databases were compared with run
 27's by ``cmp``:
 
-====================================================  =========================
-file                                                  against run 27
-====================================================  =========================
-``sbp_part``: 2_floorplan to 7_cts (7 databases)      byte for byte
-``sbp_part``: final.def, sbp_part.lef, sbp_part_ss.lib  byte for byte
-``sbp_top``: 2_floorplan to 7_cts (7 databases)       byte for byte
-``1_synth.v`` of both levels                          byte for byte, from a
-                                                      synthesis at run 27's
-                                                      paths (below)
-====================================================  =========================
+========================================================  =========================
+file                                                      against run 27
+========================================================  =========================
+``sbp_part``: 2_floorplan to 7_cts (7 databases)          byte for byte
+``sbp_part``: final.def, sbp_part.lef, sbp_part_ss.lib    byte for byte
+``sbp_top``: 2_floorplan to 7_cts (7 databases)           byte for byte
+``1_synth.v`` of both levels                              byte for byte, from a
+                                                          synthesis at run 27's
+                                                          paths (below)
+========================================================  =========================
 
 The netlists name their sources by path in ``src`` attributes (run 25's and
 run 27's differ in those alone). A second clone of f7ed176 therefore ran

@@ -20,106 +20,103 @@ top of release 1.2.
 
 ![routed top](runs/sbp_top_route.png)
 
-The picture is the routed top of run 27 (release 1.2) from its final GDS,
+The picture is the routed top of run 33 (release 1.3) from its final GDS,
 with the partition's layout merged into each of the four copies and the
 fill and the supply layers above M7 hidden. `runs/sbp_part_route.png` is
 the partition alone, and `runs/sbp_top_place.png` and
 `runs/sbp_part_place.png` show the placement of each level coloured by
 unit.
 
-**Release 1.2 is signed off at both levels; release 1.3 is not released yet.**
-Release 1.2 is run 27, one `make -j 2 signoff` of commit 6b35853 in a fresh
-clone with an empty build folder (2 h 02 min on 15 CPUs): `SIGNOFF PASS
-sbp_part` (28 checks) and `SIGNOFF PASS sbp_top` (30 checks), every own
-check (12 of 12), `--release` at both levels, `make views`, `make
-clock-reports`, `make images`, and the `--seed 2` mutant and DRC review
-draws (`runs/records/12_release_1_2.rst`). The layout figures below are run
-27's. Memory timing and power rest on the kit's typical-only memory views
+**Release 1.3 is signed off at both levels.** It is run 33, one `make -j 2
+signoff` of commit 7a41e56 in a fresh clone with an empty build folder
+(2 h 39 min on 15 CPUs, no pull, no step by hand): `SIGNOFF PASS sbp_part`
+(28 checks), `SIGNOFF PASS sbp_top_base` (29 checks, the frozen top with
+release 1.0's RTL and bench) and `SIGNOFF PASS sbp_top` (30 checks, the
+delivered top with both functional ECOs, the frozen check and the goal on
+rerouted nets among them), every own check (12 of 12), `--release` on all
+three, `make views`, `make clock-reports`, `make images`, and the `--seed
+2` mutant and DRC review draws of both levels
+(`runs/records/18_release_1_3.rst`). The layout figures below are run
+33's. Memory timing and power rest on the kit's typical-only memory views
 and abstracts, so those figures are estimates.
 
-Release 1.3 is proven on a development build but not released. Its
-function is done: the interface manual's rule for a frame with no chain
-enabled, the model, the bench and the RTL fix, each in a commit of its own;
-the sign-off's bench, coverage and mutants, the sweep of every phase
-(`scripts/readout_sweep.sh`), the progress proof and the fix's mutants pass
-in CI on the delivered RTL, and the bench, the sweep and the proof fail on
-release 1.2's. The sources are kept as the frozen design plus two patches
-(RTL freeze, below), which changed nothing of the layout up to the clock
-tree (run 28). The detailed route now runs in a session of its own, which
-made it repeat (runs 29 and 31); that changed the partition's layout, so
-the top was laid out again and its hold repair was raised (run 31). Run 32,
-`make -j 2 signoff` of commit 2c72e2a in a development clone, gave `SIGNOFF
-PASS sbp_top_base` (29 checks) and `SIGNOFF PASS sbp_top` (30 checks: 50
-cells added, `nets_rerouted` 970 under a goal of 1,147, setup +14.1 ps,
-hold +4.5 ps) and `SIGNOFF PASS sbp_part` (28 checks, run 31's figures),
-and every own check passed (12 of 12) (`runs/records/17_dev_build_1_3.rst`). The release run of release 1.3 (one
-`make signoff` from a fresh clone, then the release checks, views, clock
-reports, images and review draws) has not been run; the targets below stay
-release 1.2's until it has.
+Release 1.3's function was written tests first: the interface manual's
+rule for a frame with no chain enabled, the model, the bench and the RTL
+fix, each in a commit of its own. The sign-off's bench, coverage and
+mutants, the sweep of every scheduler phase (`scripts/readout_sweep.sh`),
+the progress proof and the fix's mutants pass in CI on the delivered RTL,
+and the bench, the sweep and the proof fail on release 1.2's. The sources
+are kept as the frozen design plus two patches (RTL freeze, below), which
+changed nothing of the layout up to the clock tree (run 28). The detailed
+route now runs in a session of its own, which made it repeat: run 33
+reproduced run 32, a development build in another clone, in every
+database of both levels but one intermediate file, and in every content
+checksum.
 
 ## Targets
 
-Figures are from run 27 in `runs/runs.rst`, release 1.2, commit 6b35853:
+Figures are from run 33 in `runs/runs.rst`, release 1.3, commit 7a41e56:
 the sign-off of each level with `--record` and the own checks on the same
 layouts, with the sign-off's netlists and parasitics. Timing is at SS with
-5% OCV and 30 ps setup uncertainty, hold at FF.
+5% OCV and 30 ps setup uncertainty, hold at FF. The top's figures are the
+delivered top's (`sbp_top`); the frozen top (`sbp_top_base`) read setup
++14.1 ps and hold +7.2 ps.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps | partition +5.5 ps, top +21.8 ps (sign-off, the partition as its Liberty view); flat +20.0 ps (own) | met |
-| hold at FF | 10 ps uncertainty | partition +6.4 ps, top +6.2 ps (sign-off); flat +8.0 ps in func and +8.2 ps in shift (own) | met |
+| core clock, setup at SS | 941 ps | partition +3.4 ps, top +14.1 ps (sign-off, the partition as its Liberty view); flat +14.1 ps (own) | met |
+| hold at FF | 10 ps uncertainty | partition +8.0 ps, top +4.5 ps (sign-off); flat +8.0 ps in func and +8.2 ps in shift (own) | met |
 | sample clocks, asynchronous | 1,136 ps | both levels pass in every mode (sign-off) | met |
-| sample input delay | 620 ps | inside the port budgets with each port's buffer in the path; flat setup into the sample registers +24.5 ps or more at SS | met |
+| sample input delay | 620 ps | inside the port budgets with each port's buffer in the path; flat setup into the sample registers +22.9 ps or more at SS | met |
 | command in / ready out | 380 / 420 ps | inside the port budgets of the sign-off's timing | met |
 | report out / ready in | 470 / 420 ps | inside the port budgets of the sign-off's timing, the flag register among the port registers | met |
 | die area | partition 20,156 um2, top 98,000 um2 | 20,155 um2 and 97,306 um2 (sign-off goals) | met |
 | partition utilization | 56% | 55.6% placed | met at the floorplan |
 | top channels | at most 10 um | 8.664 um largest (own) | met |
-| insertion delay | at most 600 ps | 467.7 ps at the latest flop, flat, with 80 ps inside each memory (own) | met |
-| skew across the core domain | at most 100 ps | 78.3 ps flat at SS, 389.4 ps (partition) to 467.7 ps (spine) (own); TT and FF in `make clock-reports` | met |
-| clock-pin slew | 60 ps at TT | top 44.8 ps, partition 56.6 ps (sign-off); worst at SS 62.3 ps at a partition memory's clock pin (own report) | met |
+| insertion delay | at most 600 ps | 471.1 ps at the latest flop, flat, with 80 ps inside each memory (own) | met |
+| skew across the core domain | at most 100 ps | 77.5 ps flat at SS, 393.7 ps (spine) to 471.1 ps (partition) (own); TT and FF in `make clock-reports` | met |
+| clock-pin slew | 60 ps at TT | top 38.7 ps, partition 56.8 ps (sign-off); worst at SS 62.3 ps at a partition memory's clock pin (own report) | met |
 | static IR drop | 3% per rail, top 2%, partition 1% | partition VDD 0.96%, VSS 0.95%; top VDD 1.38%, VSS 1.39% (sign-off); sums VDD 2.34%, VSS 2.34% | met |
-| signal slew | Liberty's 320 ps | worst 285 ps at SS at either level (sign-off) | met |
+| signal slew | Liberty's 320 ps | worst 267 ps at SS at either level (sign-off) | met |
 | port buffers | every switching port | none missing at either level (sign-off) | met |
-| hold buffers | under 10% of cell area | partition 5.99%, top 1.17% (own) | met |
-| SLVT share | at most 28% of cells | partition 17.6%, top 24.9%, assembly 18.7% (own) | met |
+| hold buffers | under 10% of cell area | partition 5.99%, top 7.37% (own) | met |
+| SLVT share | at most 28% of cells | partition 17.6%, top 21.8%, assembly 18.3% (own) | met |
 | history read | at most 6 cycles | 6 cycles, assertion held in every bench run, RTL and gate level | met |
 | frame cycles x lanes | at most 16,640 | 16,436 x 1 | met |
 | coverage | 90% of lines and branches | top 99.5% / 98.8%, partition 99.2% / 98.9% | met |
 | mutants | 85% of all, 70% of control | top 100% / 100%, partition 96.7% / 100% | met |
 
-Power on the sign-off's workload at SS is 389.3 mW, 95.2 mW in each
+Power on the sign-off's workload at SS is 389.5 mW, 95.2 mW in each
 partition (81.3 mW of it in the memories, by their Liberty figures).
 
-## Release 1.2 against release 1.1
+## Release 1.3 against release 1.2
 
-| item | release 1.1 (run 25) | release 1.2 (run 27) |
+| item | release 1.2 (run 27) | release 1.3 (run 33) |
 |---|---|---|
-| function, RTL, ports | header bit 10 `FULL_SCALE` | the same |
-| build | a partition make and four `make -j 2 signoff` calls with fixes pulled between them | one `make -j 2 signoff` of the release commit |
-| nets rerouted by the ECO (sign-off) | 10,965 | 732, under a goal of 985 |
-| clock nets whose wires the ECO changed | 331 | 3: the flag's leaf and two edge nets |
-| top setup, hold (sign-off) | +22.7, +6.1 ps | +21.8, +6.2 ps |
-| top clock-pin slew at TT, base and final | 43.8, 45.7 ps | 44.8, 44.8 ps |
-| top cells, cell area | 21,377, 3,342.9 um2 | 21,377, 3,342.9 um2 |
-| partition | rebuilt | release 1.1's content checksums and figures to the last digit |
-| flag's last mutant | survives, no proof | proven to change no output, in CI |
+| function | hangs in READOUT with no chain enabled in continuous mode when a report's last beat is taken at scheduler phase 13 | the scheduler's column count restarts on entry to READOUT; the sweep of all 384 cases, the bench's `quiet_chain` run and the progress proof pass |
+| ports, registers, targets | as release 1.1 | the same |
+| sources | `rtl/` held the flagged design, the base by a reversed patch | `rtl/` holds the frozen design; `eco/` holds the flag's and the fix's patches, applied in order to a copy |
+| sign-off configurations | `sbp_part`, `sbp_top` (the flagged top) | `sbp_part`, `sbp_top_base` (the frozen top), `sbp_top` (the delivered top) |
+| detailed route | in the session of the global route; did not repeat | in a session of its own; run 33 repeats run 32 |
+| partition setup, hold (sign-off) | +5.5, +6.4 ps | +3.4, +8.0 ps |
+| top setup, hold (sign-off) | +21.8, +6.2 ps | +14.1, +4.5 ps |
+| top clock-pin slew at TT, base and final | 44.8, 44.8 ps | 32.7, 38.7 ps |
+| top cells, cell area | 21,377, 3,342.9 um2 | 24,518, 3,571.9 um2 |
+| top hold buffers (own count) | 1.17% of cell area | 7.37% of cell area |
+| frozen check: cells added, removed, moved, resized | 46, 0, 0, 4 | 50, 0, 0, 0 |
+| nets rerouted by the ECOs (sign-off) | 732, under a goal of 985 | 970, under a goal of 1,147 |
+| flat setup, skew at SS | +20.0 ps, 78.3 ps | +14.1 ps, 77.5 ps |
+| power, IR drop | 389.3 mW, 1.39% | 389.5 mW, 1.39% |
 
-The ECO stage (`flow/sbp_top/full_scale.tcl`) now takes up the wires of
-its own list only: the patch's nets, the signal nets of the cells within
-1.5 um of a new cell, the nets whose guides the incremental global route
-changed, and the nets that end a wire on a pin at an edge of the router's
-first pass. Every other net keeps its wire, with the tree's spacing rule
-taken off it for the route, and the router took up 15 of them beside the
-patch.
-The cause was traced by reading fresh router sessions on the routed base
-(physical design manual, A fresh router session on the base;
-`runs/records/11_fresh_router.rst`): the tree's double-spacing rule,
-applied by a fresh router to access vias that the route stage made to the
-default rule, and base wires that end on a pin exactly at one of the
-router's worker edges (DRT-1231). The base keeps every rule of the kit, so
-the route stage was left as it is and releases 1.0 and 1.1 carry no defect
-from it.
+The partition, the base and the release 1.2 top that the readout ECO
+starts from differ from run 27's by checksum. The two-session route
+changed the partition's layout (run 31), so its views changed and the top
+was laid out again from its floorplan, and the top's hold repair on the
+global route was raised from a 10 ps to a 20 ps margin to close the
+command ports' hold after extraction, which added about 3,100 hold
+buffers. The readout ECO lies on this build's release 1.2 top, which the
+release record names by its checksum. Release 1.2 against release 1.1 is
+in `runs/records/12_release_1_2.rst`.
 
 ## What is closed and what is open
 
@@ -127,25 +124,27 @@ Closed: the specification, interface, physical design, verification,
 integration and design review manuals (`doc/`); the reference model and
 its generated cases; the full RTL of both levels, frozen at 97bd219 with
 release 1.1's header flag and release 1.3's readout-restart fix as the two
-changes since (see below); the testbench of twelve runs with its mutants; constraints of both levels in
-both modes; both levels from synthesis to GDS with scan chains, clock
-trees, hold repair, routing, fill and a timing ECO stage; release 1.0's
-design rebuilt as the base and the functional ECO on its routed top, held
-to its own nets; the whole sign-off of both levels, the frozen check and
-the goal on the ECO's rerouted nets among them (run 27); the proofs that
-the flag's last mutant changes no output (`scripts/full_scale_proof.sh`,
-in CI); release 1.3's function with its sweep, progress proof and mutants
-(in CI); the detailed route's repeatability (run 29); flat timing of the assembly in both modes at SS and FF; the
-per-instance clock reports in both modes at SS, TT and FF (`make
-clock-reports`); the clock gate, hold buffer, SLVT, channel and scan shift
-checks on the routed levels; the hand-off views (`make views`) and the
-integration notes (`doc/integration.rst`); the bump array that the package
-must provide (interface manual, Integration).
+changes since, kept as patches (see below); the testbench of twelve runs
+with its mutants; constraints of both levels in both modes; both levels
+from synthesis to GDS with scan chains, clock trees, hold repair, routing,
+fill and a timing ECO stage; release 1.0's design rebuilt as the base, and
+the two functional ECOs on its routed top, each held to its own nets; the
+whole sign-off of the partition, the frozen top and the delivered top, the
+frozen check and the goal on the ECOs' rerouted nets among them (run 33);
+the proofs that the flag's last mutant changes no output
+(`scripts/full_scale_proof.sh`, in CI); release 1.3's function with its
+sweep, progress proof and mutants (in CI); the detailed route's
+repeatability (runs 29, 31 and 33); flat timing of the assembly in both
+modes at SS and FF, with paths through both ECOs' cells; the per-instance
+clock reports in both modes at SS, TT and FF (`make clock-reports`); the
+clock gate, hold buffer, SLVT, channel and scan shift checks on the routed
+levels; the hand-off views (`make views`) and the integration notes
+(`doc/integration.rst`); the bump array that the package must provide
+(interface manual, Integration); the release run of release 1.3 with its
+release checks, review draws and content checksums (run 33).
 
-Open: the release run of release 1.3, with its release checks, views,
-clock reports, images, `--seed 2` mutant draws and DRC review draws, and
-the release record with its checksums. Run 32 signed off the three
-configurations on a development build; `signoff/pending` is empty.
+Open: nothing of release 1.3's plan; `signoff/pending` is empty. No build
+was made on a second machine.
 
 Misses and known weaknesses:
 
@@ -173,20 +172,23 @@ Misses and known weaknesses:
   in the flow's count), where only 14 endpoints needed them; a repair
   aimed at those paths alone was not written;
 - the full-scale ECO's router took up two clock nets beside its patch in
-  run 32, which the stage accepts by name because a cell on each lies
+  runs 32 and 33 (an entry clock of the packer and a leaf of its output
+  clock), which the stage accepts by name because a cell on each lies
   within 1.5 um of a new cell;
-- the ECO's route changes the wires of 15 base nets outside the stage's
-  list, which the router takes up beside the patch, and of two clock nets
-  besides the flag's leaf, which end a wire on a pin at a worker edge and
-  must be routed again; the stage names them, and the frozen check passes;
-- the stage's own count of changed wires (584 base nets and 46 new ones)
-  compares wire paths, vias and the number of the router's patches, and
-  differs from the sign-off's 732, whose way of counting is its own;
+- the full-scale ECO's route changes the wires of 10 base nets outside the
+  stage's list (run 33), which the router takes up beside the patch; the
+  stage names them, and the frozen check passes. The readout ECO's route
+  changes none outside its list;
+- the stages' own counts of changed wires (645 base nets and 44 new ones
+  for the flag, 107 and 6 for the readout fix) compare wire paths, vias and
+  the number of the router's patches, and differ from the sign-off's 970,
+  whose way of counting is its own;
 - release 1.2's top came out of the detailed router different from run
   25's at the same thread count (714 against 720 violations after its
   second pass). The cause is the router's order by address after other
   multi-threaded work in one session (run 29); the two-session route has
-  repeated on the probes' first passes only, on this one machine and from
+  repeated in a pair of whole routes of one database (run 31) and from one
+  build to the next (runs 32 and 33), on this one machine only and from
   clones at paths of one length;
 - the flag's last mutant is proven on a copy of the packer whose clock
   gates are turned into enables, and the proofs rest on invariants written
@@ -197,9 +199,9 @@ Misses and known weaknesses:
   `rtl/sbp_sync2.sv`); it changes no output, which
   `scripts/rd_sync_equiv.sh` proves in CI, and it stays in the draw (29
   of 30);
-- the `--seed 2` draws, run again on release 1.2, leave the same three FIFO
-  mutants at the top (29 of 30, 18 of 20) and two in the partition (29 of
-  30, 19 of 20) as release 1.0. The window's `pending_q` reset mutant is
+- the `--seed 2` draws, run again on release 1.3 (run 33), leave the same
+  three FIFO mutants at the top (29 of 30, 18 of 20) and two in the
+  partition (29 of 30, 19 of 20) as release 1.0. The window's `pending_q` reset mutant is
   proven to change no output (`scripts/window_reset_equiv.sh`, in CI); the
   three FIFO mutants are caught only by the FIFO's unit bench, and by
   reasoning change nothing under the interface manual's clock rates and
@@ -208,16 +210,17 @@ Misses and known weaknesses:
   pins, and their timing and power rest on typical-only views; the
   sign-off's DRC runs on a draw of windows (203 of the top's 1,015 and 42
   of the partition's 208); the review draws with other seeds passed on
-  release 1.2 (partition seeds 2 and 3, top seed 2), so at most 406 of the
-  top's windows and 126 of the partition's have been checked on these
-  layouts, fewer where the draws overlap;
+  release 1.3 (run 33: partition seeds 2 and 3, top seed 2), so at most 406
+  of the top's windows and 126 of the partition's have been checked on
+  these layouts, fewer where the draws overlap;
 - the top's drop is set mostly by the way the analysis reaches a partition
   through the M6 pins of its abstract (physical design manual, Power
   grid), so a change of the partition's supply pins calls for the top's
   analysis again;
 - the top's tree delays early leaves by a BUFx4 each to bring the spine's
-  earliest registers up to the partitions' (28 leaves, as in runs 22 and 25),
-  which costs clock power.
+  earliest registers up to the partitions' (84 leaves in run 33, against
+  28 in runs 22 to 27, since the partition's views changed), which costs
+  clock power.
 
 Each rebuilt partition writes its timing views with their groups in a fixed
 order, so the top's stages stay up to date when the partition's layout does
