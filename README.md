@@ -37,7 +37,9 @@ rerouted nets among them), every own check (12 of 12), `--release` on all
 three, `make views`, `make clock-reports`, `make images`, and the `--seed
 2` mutant and DRC review draws of both levels
 (`runs/records/18_release_1_3.rst`). The layout figures below are run
-33's. Memory timing and power rest on the kit's typical-only memory views
+33's. The commits after 7a41e56 change only the CI scripts (the mutant
+scripts now delete each compiled bench once it has a verdict), documents
+and run records, none of the flow's stage inputs. Memory timing and power rest on the kit's typical-only memory views
 and abstracts, so those figures are estimates.
 
 Release 1.3's function was written tests first: the interface manual's
