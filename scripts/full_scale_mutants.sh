@@ -187,7 +187,7 @@ fi
       wait -n || true
       running=$((running - 1))
     fi
-    # the verdict and the logs stay; the compiled bench (about 400 MB) goes
+    # the verdict and the logs stay; the compiled bench (about 160 MB) goes
     { mutant "$folder"; rm -rf "$folder/obj"; } &
     running=$((running + 1))
   done

@@ -13,9 +13,10 @@ Commit 7a41e56 was cloned afresh into a new folder, with ``build/`` a link
 to an empty folder, and ``make -j 2 signoff`` ran once, from 23:14:43 to
 01:54:13 UTC (2 h 39 min 29 s), with no pull and no step by hand; it ended
 with status 0. The machine has 15 CPUs (AMD EPYC) and 47 GiB of memory,
-every OpenROAD session ran with 8 threads, and the ``--seed 2`` mutant
-draws (3 threads each) and, later, the partition's DRC review draws ran
-beside it. The clone's path had the length of run 32's, so that the two
+every OpenROAD session ran with 8 threads. Beside it ran the ``--seed 2``
+mutant draws (3 threads each), a CI run of the test command (23:19 to
+23:36), the partition's DRC review draws (from 00:32) and the top's (from
+01:24), so the wall time is that of a loaded machine. The clone's path had the length of run 32's, so that the two
 builds could be compared byte for byte. Only this machine was used.
 
 =====================================  ===================================
