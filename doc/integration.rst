@@ -228,13 +228,16 @@ reset               clears                           seen elsewhere
                                                      and the spine carry on
 ==================  ===============================  ==============================================
 
-Each reset must be held low for at least 6.2 ns, which covers three edges of
-``core_clk`` and three of ``smpN_clk``, so that both ends of every FIFO are
-cleared before either restarts. After ``core_rst_n`` rises, ``cmd_ready``
-and ``rpt_valid`` stay low for at least three ``core_clk`` cycles. The
-sample word of the first ``smpN_clk`` cycle after ``smpN_rst_n`` rises is
-discarded, and that of the second may be. A report in progress is lost
-with a core reset.
+Every reset must be held low for at least 6.2 ns and for at least three
+edges of ``core_clk`` and of every ``smpN_clk`` whose FIFO it clears (all
+four for ``core_rst_n``). A sample clock may stop only while its
+``smpN_rst_n`` is low, and that reset is released only after three edges of
+the running clock. Both ends of every FIFO are then cleared before either
+restarts. After ``core_rst_n`` rises, ``cmd_ready`` and ``rpt_valid`` stay
+low for at least three ``core_clk`` cycles. The sample word of the first
+``smpN_clk`` cycle after ``smpN_rst_n`` rises is discarded, and that of the
+second may be, and the release of ``core_rst_n`` acts on every chain in the
+same way. A report in progress is lost with a core reset.
 
 Scan
 ----

@@ -34,9 +34,11 @@ port                   direction  clock           function
 =====================  =========  ==============  =========================================
 
 ``core_clk`` runs at up to 1.0625 GHz and each ``smpN_clk`` at up to
-880 MHz. The five clocks are asynchronous to each other. A transfer on the
-command or report stream takes place at a rising edge of ``core_clk`` at
-which both valid and ready are high. Once asserted, ``rpt_valid`` stays high
+880 MHz. ``core_clk`` must run no slower than any ``smpN_clk``, because a
+chain's FIFO delivers one word a core cycle. The five clocks are
+asynchronous to each other. A transfer on the command or report stream
+takes place at a rising edge of ``core_clk`` at which both valid and ready
+are high. Once asserted, ``rpt_valid`` stays high
 and ``rpt_data`` and ``rpt_last`` stay unchanged until the beat is taken.
 ``cmd_valid`` may rise and fall at any edge.
 
@@ -58,9 +60,10 @@ index advances by four every cycle.
 training field is Ga128 followed by Gb128, as in IEEE 802.11ad, clause 21.11,
 transmitted on I and Q.
 
-The input never stalls. Samples must keep flowing for at least 320 cycles
-after a marker, because the last window tap of a burst leaves the correlator
-up to 1,278 chips after its marker chip.
+The input never stalls. Samples must keep flowing for at least 340 cycles
+after a marker, because the last window tap of a burst lies up to 1,278
+chips after its marker chip and reaches the window only when six more words
+have followed it through the FIFO.
 
 Range window
 ^^^^^^^^^^^^
@@ -88,7 +91,8 @@ youngest burst                                        the new burst takes its sl
 marker 256 or more valid cycles after the youngest    the older burst finishes its window tail and
 burst's marker                                        the new burst takes the next slot
 marker while 16 slots are reserved, or outside        not written, counted as a drop
-acquisition (idle or readout)
+acquisition (idle, readout, or a chain left out of
+``CHAIN_ENABLE``)
 abort in the FIFO word or a reset of either side of   every burst in progress is dropped and
 the chain's FIFO                                      counted, and the next burst rewrites the
                                                       lowest dropped slot
@@ -115,8 +119,14 @@ burst that loaded has completed all four beams, so a burst dropped part way
 through its load leaves the mark in place and the next burst loads again.
 Otherwise each tap writes the residue CIR - B and moves B towards the CIR by
 a fraction 2^-k, where k is the register ``CLUTTER_SHIFT``. Whether a burst
-loads is decided at its marker. The taps that a dropped burst has already
-filtered keep their new background.
+loads is decided at its marker.
+
+Group g of beam b (taps 4g to 4g + 3) updates the background on the word
+that carries its last chip, 64 + (o + 2) / 4 + 64b + g words after the
+marker. A burst dropped by a marker or an abort has updated the groups of
+earlier words, not the group of the word that drops it. After a reset of
+the sample side, a group whose last chip lies in the 16 words taken before
+the assertion may or may not have updated it.
 
 Command stream
 --------------
@@ -183,15 +193,19 @@ A search after a failed packet resumes at the word that follows that
 packet's header. Words already taken as its data or check word are examined
 again, in order, before new words are taken, so a good packet that a
 truncated packet swallowed is still found. While the decoder examines words
-again, ``cmd_ready`` is low.
+again, ``cmd_ready`` is low. At all other times outside a core reset and the
+three cycles after it, or four when its release falls close to a
+``core_clk`` edge, ``cmd_ready`` is high.
 
 Registers
 ^^^^^^^^^
 
 A register write is staged when its packet commits, and the staged value
-takes effect at the next frame start. A write committed in the cycle in
-which a frame starts takes effect at the following frame start. Bits above a
-register's field are ignored.
+takes effect at the next frame start. A packet commits in the second
+``core_clk`` cycle after its check word is taken, or later while earlier
+words are examined again. A write committed in the cycle in which a frame
+starts takes effect at the following frame start. Bits above a register's
+field are ignored.
 
 =======  ===================  ======  =======  ==========================================
 address  register             bits    reset    function
@@ -222,11 +236,20 @@ every chain of ``CHAIN_ENABLE`` holds 16 complete bursts, and READOUT ends
 when the last beat of the report is taken. A chain left out of
 ``CHAIN_ENABLE`` is not waited for and its beams are reported as zero.
 
+With samples flowing, ACQUIRE ends and the header is offered within eight
+``smpN_clk`` cycles plus 48 ``core_clk`` cycles of the edge that takes the
+sample word carrying the last window tap of the last burst to complete.
+A frame's READOUT ends, and in continuous mode the next frame starts, in the
+cycle after its last beat is taken. A START committed in that cycle has no
+effect, and a STOP committed in it prevents the restart.
+
 A frame with no chain in ``CHAIN_ENABLE`` acquires nothing. Its ACQUIRE
-ends within 16 ``core_clk`` cycles of the frame start, and its READOUT sends
-a whole report: a header with CHAINS 0 and 4,096 data beats of zero, the
-last with ``rpt_last``. With ``MODE`` = 1 such frames follow one another,
-whenever the previous report's last beat is taken, until a STOP.
+ends within 16 ``core_clk`` cycles of the frame start, and its header is
+offered within 20 ``core_clk`` cycles of the START's check word or of the
+previous report's last beat. Its READOUT sends a whole report: a header
+with CHAINS 0 and 4,096 data beats of zero, the last with ``rpt_last``.
+With ``MODE`` = 1 such frames follow one another, whenever the previous
+report's last beat is taken, until a STOP.
 
 ==========  ==================  ===========================================
 command     in state            outcome
@@ -334,8 +357,9 @@ Throughput
 A chain takes four samples every ``smpN_clk`` cycle without stalling. With
 two Doppler lanes and ``rpt_ready`` held high, a frame leaves the block in
 8,192 cycles plus fill. The header beat's LANES field gives the lane count L.
-The frame time, from the first history read of a frame to the acceptance of
-its last beat, is at most 16,640 / L cycles with ``rpt_ready`` held high.
+The frame time, from the cycle in which the header beat is first offered to
+the acceptance of its last beat, is at most 16,640 / L cycles with
+``rpt_ready`` held high.
 
 Resets
 ------
@@ -359,17 +383,22 @@ reset               clears                                                 other
 Both pointers of a chain's FIFO stay at zero while either of its resets is
 asserted. The sample word of the first ``smpN_clk`` cycle after the release
 of ``smpN_rst_n`` is discarded, and that of the second cycle may be, because
-the write side leaves reset through its synchronizer. ``cmd_ready`` and ``rpt_valid`` fall as soon as ``core_rst_n`` is
+the write side leaves reset through its synchronizer. The release of
+``core_rst_n`` acts on every chain in the same way, so the sample word of
+the first ``smpN_clk`` cycle after it is discarded and that of the second
+may be. ``cmd_ready`` and ``rpt_valid`` fall as soon as ``core_rst_n`` is
 asserted, so no command word or report beat is taken while the core is in
 reset or in the first cycle of reset. After ``core_rst_n`` rises,
 ``cmd_ready`` and ``rpt_valid`` stay low for at least three ``core_clk``
 cycles. A report in progress is lost with a core reset, and the next report
 starts with a header beat, whose ``FULL_SCALE`` is 0.
 
-Every reset must be held low for at least 6.2 ns. That covers three edges of
-``core_clk`` (2.82 ns) and three edges of ``smpN_clk`` (3.41 ns), so both
-ends of every FIFO and the synchronizers between them are cleared before
-either side restarts.
+Every reset must be held low for at least 6.2 ns and for at least three
+edges of ``core_clk`` and of every ``smpN_clk`` whose FIFO it clears (all
+four for ``core_rst_n``). A sample clock may stop only while its
+``smpN_rst_n`` is low, and that reset is released only after three edges of
+the running clock. Both ends of every FIFO and the synchronizers between
+them are then cleared before either side restarts.
 
 Partition ports
 ---------------

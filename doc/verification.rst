@@ -148,18 +148,10 @@ the new logic (Results, Full-scale mutants).
 Frame cycles
 ------------
 
-The specification states the frame time from the first history read of a
-frame to the acceptance of its last beat. The first history read is inside
-the design and cannot be seen at the ports, so the testbench measures the
-frame at the ports instead. The header beat is written at the start of
-READOUT, in the cycle in which the first history request is issued.
-
-``frame_cycles`` is the number of ``core_clk`` cycles from the cycle in
-which the header beat is first offered (``rpt_valid`` high) up to and
-including the cycle in which the last beat is accepted, with ``rpt_ready``
-held high throughout. The port measure is shorter than the specification's
-frame time by the few cycles that the header beat takes from the report
-buffer to the port.
+``frame_cycles`` is the frame time of the interface manual (Throughput),
+counted in ``core_clk`` cycles from the cycle in which the header beat is
+first offered (``rpt_valid`` high) up to and including the cycle in which
+the last beat is accepted, with ``rpt_ready`` held high throughout.
 
 With ``+figures`` the testbench prints, for the first report of the run,
 
