@@ -231,13 +231,14 @@ reset               clears                           seen elsewhere
 Every reset must be held low for at least 6.2 ns and for at least three
 edges of ``core_clk`` and of every ``smpN_clk`` whose FIFO it clears (all
 four for ``core_rst_n``). A sample clock may stop only while its
-``smpN_rst_n`` is low, and that reset is released only after three edges of
-the running clock. Both ends of every FIFO are then cleared before either
-restarts. After ``core_rst_n`` rises, ``cmd_ready`` and ``rpt_valid`` stay
-low for at least three ``core_clk`` cycles. The sample word of the first
-``smpN_clk`` cycle after ``smpN_rst_n`` rises is discarded, and that of the
-second may be, and the release of ``core_rst_n`` acts on every chain in the
-same way. A report in progress is lost with a core reset.
+``smpN_rst_n`` is low. A core reset then needs no edges of that clock, and
+``smpN_rst_n`` is released only after three edges of the running clock. Both
+ends of every FIFO are then cleared before either restarts. After
+``core_rst_n`` rises, ``cmd_ready`` and ``rpt_valid`` stay low for at least
+three ``core_clk`` cycles. The sample word of the first ``smpN_clk`` cycle
+after ``smpN_rst_n`` rises is discarded, and that of the second may be, and
+the release of ``core_rst_n`` acts on every chain in the same way. A report
+in progress is lost with a core reset.
 
 Scan
 ----

@@ -228,13 +228,14 @@ ACQUIRE                 every enabled chain collects 16 bursts
 READOUT                 the report of the frame is sent
 ======================  =====================================================
 
-A frame starts on START in IDLE, or at the end of READOUT when ``MODE`` is
-1 and no STOP is pending. At the start the staged registers take effect, the
-histories are emptied, a pending CLEAR marks the backgrounds, and the frame
-number advances (the first frame after reset is frame 0). ACQUIRE ends when
-every chain of ``CHAIN_ENABLE`` holds 16 complete bursts, and READOUT ends
-when the last beat of the report is taken. A chain left out of
-``CHAIN_ENABLE`` is not waited for and its beams are reported as zero.
+A frame starts in the cycle in which a START commits in IDLE, or at the end
+of READOUT when ``MODE`` is 1 and no STOP is pending. At the start the
+staged registers take effect, the histories are emptied, a pending CLEAR
+marks the backgrounds, and the frame number advances (the first frame after
+reset is frame 0). ACQUIRE ends when every chain of ``CHAIN_ENABLE`` holds
+16 complete bursts, and READOUT ends when the last beat of the report is
+taken. A chain left out of ``CHAIN_ENABLE`` is not waited for and its beams
+are reported as zero.
 
 With samples flowing, ACQUIRE ends and the header is offered within eight
 ``smpN_clk`` cycles plus 48 ``core_clk`` cycles of the edge that takes the
@@ -243,13 +244,12 @@ A frame's READOUT ends, and in continuous mode the next frame starts, in the
 cycle after its last beat is taken. A START committed in that cycle has no
 effect, and a STOP committed in it prevents the restart.
 
-A frame with no chain in ``CHAIN_ENABLE`` acquires nothing. Its ACQUIRE
-ends within 16 ``core_clk`` cycles of the frame start, and its header is
-offered within 20 ``core_clk`` cycles of the START's check word or of the
-previous report's last beat. Its READOUT sends a whole report: a header
-with CHAINS 0 and 4,096 data beats of zero, the last with ``rpt_last``.
-With ``MODE`` = 1 such frames follow one another, whenever the previous
-report's last beat is taken, until a STOP.
+A frame with no chain in ``CHAIN_ENABLE`` acquires nothing. Its ACQUIRE ends
+within 16 ``core_clk`` cycles of the frame start, and its header is offered
+within 18. Its READOUT sends a whole report: a header with CHAINS 0 and
+4,096 data beats of zero, the last with ``rpt_last``. With ``MODE`` = 1 such
+frames follow one another, whenever the previous report's last beat is
+taken, until a STOP.
 
 ==========  ==================  ===========================================
 command     in state            outcome
@@ -396,9 +396,10 @@ starts with a header beat, whose ``FULL_SCALE`` is 0.
 Every reset must be held low for at least 6.2 ns and for at least three
 edges of ``core_clk`` and of every ``smpN_clk`` whose FIFO it clears (all
 four for ``core_rst_n``). A sample clock may stop only while its
-``smpN_rst_n`` is low, and that reset is released only after three edges of
-the running clock. Both ends of every FIFO and the synchronizers between
-them are then cleared before either side restarts.
+``smpN_rst_n`` is low. A core reset then needs no edges of that clock, and
+``smpN_rst_n`` is released only after three edges of the running clock.
+Both ends of every FIFO and the synchronizers between them are then cleared
+before either side restarts.
 
 Partition ports
 ---------------

@@ -281,15 +281,19 @@ therefore build cases whose result holds for any such timing:
   or READOUT), or on another chain, is at least 64 sample words away from
   the event that changes that state.
 - Every burst that is meant to complete has 320 sample words of its own
-  phase after its marker, because the idle words between phases are not
-  counted by the model.
+  phase after its marker, because the model counts only the words of a
+  phase. The words that follow the phase make up the 340 cycles of samples
+  that the interface manual asks for after a marker (Sample input): the
+  bench's sample clocks never stop, and each player drives words without a
+  marker until the next phase's words begin.
 - A burst that must not complete ends in a reset, an abort, a STOP or a
   frame start, never in the end of its phase alone.
 - The word at which a reset event triggers is taken while the sample side is
   still held by its two-stage reset synchronizer, so it is discarded. In the
   reset cases it carries a marker, to show that no burst starts from it. The
-  seven words after it carry no marker, because the interface does not
-  state how many of them reach the core. Nor do the four words before it on
+  seven words after it carry no marker: the interface manual (Resets) lets
+  the first of them be discarded as well, after the release of either
+  reset, and the other six are a margin. Nor do the four words before it on
   the trigger chain, or the eight words before it on another chain that the
   reset clears, because a word taken just before the assertion can be lost
   in the FIFO.
