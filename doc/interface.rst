@@ -36,11 +36,11 @@ port                   direction  clock           function
 ``core_clk`` runs at up to 1.0625 GHz and each ``smpN_clk`` at up to
 880 MHz. ``core_clk`` must run no slower than any ``smpN_clk``, because a
 chain's FIFO delivers one word a core cycle. The five clocks are
-asynchronous to each other. A transfer on the command or report stream
-takes place at a rising edge of ``core_clk`` at which both valid and ready
-are high. Once asserted, ``rpt_valid`` stays high
-and ``rpt_data`` and ``rpt_last`` stay unchanged until the beat is taken.
-``cmd_valid`` may rise and fall at any edge.
+asynchronous to each other. A transfer on the command or report stream takes
+place at a rising edge of ``core_clk`` at which both valid and ready are
+high. Once asserted, ``rpt_valid`` stays high and ``rpt_data`` and
+``rpt_last`` stay unchanged until the beat is taken. ``cmd_valid`` may rise
+and fall at any edge.
 
 Scan chains 5N to 5N+4 run through partition N (chains 5N to 5N+3 on
 ``core_clk``, chain 5N+4 on ``smpN_clk``), and chains 20 to 23 through the
@@ -233,9 +233,9 @@ of READOUT when ``MODE`` is 1 and no STOP is pending. At the start the
 staged registers take effect, the histories are emptied, a pending CLEAR
 marks the backgrounds, and the frame number advances (the first frame after
 reset is frame 0). ACQUIRE ends when every chain of ``CHAIN_ENABLE`` holds
-16 complete bursts, and READOUT ends when the last beat of the report is
-taken. A chain left out of ``CHAIN_ENABLE`` is not waited for and its beams
-are reported as zero.
+16 complete bursts, and READOUT ends with the report's last beat, as below.
+A chain left out of ``CHAIN_ENABLE`` is not waited for and its beams are
+reported as zero.
 
 With samples flowing, ACQUIRE ends and the header is offered within eight
 ``smpN_clk`` cycles plus 48 ``core_clk`` cycles of the edge that takes the
